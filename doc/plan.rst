@@ -1,0 +1,279 @@
+PDA design plan
+===============
+
+The polarimetric demodulating accumulator bins detector frames into four
+modulation-state banks, demodulates the banks into I, Q, U and V maps, and
+measures image motion for the tip-tilt mirror. It is a flat hard macro on IHP
+SG13G2 with about 31,000 cells and six SRAM macros, closed at 87.5 MHz. What
+is seen at the ports and registers is specified in the interface
+specification (doc/interface.rst). This page describes how the block is built.
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Module
+     - Clock
+     - Function
+   * - ``pda_top``
+     - both
+     - Ports, reset synchronizers and the four units below.
+   * - ``axi_regs``
+     - axi_clk
+     - AXI4-Lite slave, configuration registers, command pulses, and the
+       synchronizers of core status.
+   * - ``core_ctrl``
+     - clk
+     - Command synchronizers and edge detection, the core's copies of
+       ``NFRAMES``, ``IDLE`` and ``PATCH``, the apply sequence, sticky error
+       bits.
+   * - ``accum``
+     - clk
+     - Binning and demodulation: ``pix_in``, ``bin_accum``, ``bank_rmw``,
+       ``demod_ctrl``, ``demod_lane`` x LANES, ``demod_sum``, and the four
+       ``bank_sram`` wrappers.
+   * - ``tracker``
+     - clk
+     - ``trk_in``, ``trk_ref``, ``trk_window``, 25 ``trk_pe``, ``trk_min``,
+       ``trk_subpix``, and the two ``ref_sram`` wrappers.
+   * - ``bank_sram``, ``ref_sram``
+     -
+     - Wrappers of RM_IHPSG13_1P_2048x64_c2_bm_bist and
+       RM_IHPSG13_1P_256x48_c2_bm_bist.
+   * - ``clock_gate``
+     -
+     - Wrapper of ``sg13g2_slgcp_1``, test enable on ``scan_en``.
+   * - ``reset_sync``
+     -
+     - Asynchronous assertion, release through two flops, bypassed by
+       ``scan_mode``.
+   * - ``sync2``
+     -
+     - Two-flop synchronizer with a reset value.
+
+``LANES`` (2 or 4) is a parameter of ``pda_top`` and ``accum``. Every RTL
+file holds one module. Memories, clock gates and synchronizers are
+instantiated only through their wrappers.
+
+Clocks and resets
+-----------------
+
+``axi_clk`` is the divide-by-two of ``clk`` made outside the block, so every
+path between the domains is an ordinary timed path of one ``clk`` period. The
+constraints define ``axi_clk`` as a clock generated from ``clk`` and give it a
+source latency of 0 to 0.5 ns, the lag that the clock generator's divider
+allows at the ports. Hold is repaired against that window.
+
+``rst_n`` is synchronized to ``clk`` (``rst_core_n``) and ``axi_rst_n`` to
+``axi_clk`` (``rst_axi_n``). The configuration registers in ``axi_regs`` are
+clocked by ``axi_clk`` and reset by ``rst_core_n``, because they belong to the
+core's state: an AXI reset must leave them alone, and a core reset must
+return them to the values that the core's copies take.
+
+Domain crossings
+~~~~~~~~~~~~~~~~
+
+Either reset can clear its domain at any moment, so every single-bit signal
+between the domains passes a ``sync2`` in the receiving domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - ``cmd_apply``, ``cmd_swap``, ``cmd_start``, ``cmd_clear``
+     - AXI to core
+     - A level lasting one ``axi_clk`` cycle. ``core_ctrl`` synchronizes it
+       and acts on its rising edge. For 3 cycles after ``rst_core_n`` rises,
+       edges are ignored while the synchronizers refill, and
+       ``core_ready`` stays low. After a command, ``axi_regs`` accepts no
+       further write for 4 ``axi_clk`` cycles, so that every pulse is seen
+       alone.
+   * - ``cfg_*`` (configuration, 339 bits), ``clear_mask``
+     - AXI to core
+     - Held stable by ``axi_regs`` while ``apply_busy`` (or the command gap)
+       is high, and copied by the core only on the synchronized command.
+   * - ``core_ready``, ``apply_busy`` and every status bit
+     - core to AXI
+     - Each bit through its own ``sync2``. ``axi_regs`` takes a multi-bit
+       field only when two consecutive synchronized samples agree.
+
+``apply_busy`` as the AXI side sees it is its own 6-cycle hold, set by the
+APPLY write, or the synchronized core ``apply_busy``. The core raises
+``apply_busy`` in the cycle after the command's edge and clears it when the
+matrix has been loaded into the lanes, so the two overlap.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset must be seen by the other domain's synchronizers (two ``axi_clk``
+edges from the core to the AXI side) and must clear the reset synchronizer
+of its own domain. Eight ``clk`` cycles (four ``axi_clk`` cycles) cover both
+with one cycle to spare.
+
+Binning
+-------
+
+``pix_in`` registers the detector inputs at the west edge and counts pixels,
+columns and rows of the frame in progress. ``pix_ready`` is a register, high
+except in ``DEMOD`` and in reset.
+
+``bin_accum`` adds 16 consecutive pixels of a row into a row sum (16 bits).
+Each row sum is added into the line-buffer entry of its bin column (64
+entries of 20 bits, 1,280 flops behind a clock gate). On row 15 of a bin row
+the entry's total goes to ``bank_rmw`` instead, and the entry restarts at
+zero. ``pix_sof`` restarts every entry.
+
+``bank_rmw`` collects the totals of bins 2a and 2a+1 and updates word a of the
+frame's bank once per frame: read, add both halves, write. The first frame of
+a state in an accumulation writes without reading. One update comes at most
+every 32 cycles, so the bank port is never busy when the next arrives.
+
+Bank word
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 23:0
+     - Sum of bin 2a (row a / 32, column 2 (a mod 32))
+   * - 47:24
+     - Sum of bin 2a + 1
+   * - 63:48
+     - Unused, never written (bit mask 0)
+
+Word a lies at address a (0 to 2,047) of each bank, one bank per state.
+
+Demodulation
+------------
+
+When the accumulation closes, ``demod_ctrl`` waits for the last write of
+``bank_rmw``, then reads word a of all four banks at once, for a = 0 to 2,047.
+The read data of each bank is captured in a row of 48 flops beside its pins.
+For each of the word's two bins, the lanes compute I, Q, U and V. With four
+lanes, lane k multiplies bank k's sum by M[s][k] for one Stokes value a cycle;
+with two, lanes 0 and 1 take k = 0, 1 and then k = 2, 3 and the sum adds both
+halves. ``demod_sum`` adds the products, rounds half to even at bit 16, and
+writes the value into the output FIFO by the east edge. A read is issued only
+when the FIFO has room for every value in flight, so the lanes never stall.
+The two-entry output stage drives ``stokes_*`` from registers, and
+``stokes_ready`` only advances it.
+
+The matrix shadows (288 flops, behind a clock gate) stand beside the lanes.
+They load from the configuration registers when ``core_ctrl`` asks for an
+apply and no map is being read, including the values still in the lanes.
+
+Lane arithmetic
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+   * - Bank sum, as a signed operand
+     - 25 bits
+   * - Coefficient
+     - 18 bits signed, 16 fraction bits
+   * - Product
+     - 42 bits signed
+   * - Sum of four products
+     - 44 bits signed
+   * - Rounded value
+     - 28 bits significant, sent as 32 bits signed
+
+Rounding half to even at bit 16 adds 2\ :sup:`15` - 1 plus bit 16 of the sum,
+then drops the 16 low bits.
+
+Tracker
+-------
+
+``trk_in`` registers the camera inputs at the west edge, counts columns and
+rows, takes the patch location at each ``trk_sof``, and gives each pixel its
+region position and its region pixel count.
+
+``trk_ref`` writes each region's pixels into the spare macro, four 12-bit
+pixels a word (196 words, pixel 4w + i in bits 12i + 11 to 12i), and reads the
+live macro ahead of the stream. It keeps both complete flags, the live
+select and the pending swap. At the end of a region it makes the live choice
+and then preloads the first 58 reference pixels into the window.
+
+``trk_window`` is a 117-pixel delay line (1,404 flops behind a clock gate).
+For region pixel p, reference pixel p + 58 enters it, which puts the 5 x 5
+neighbourhood of the live pixel on its 25 taps: tap (dx, dy) is 58 + 28 dy +
+dx pixels behind the newest.
+
+Each of the 25 ``trk_pe`` takes the absolute difference of the live pixel and
+its tap and adds it into a 22-bit accumulator for the patch's pixels. The
+accumulators are cleared at the start of each region.
+
+``trk_min`` finds the smallest SAD in two stages, and ``trk_subpix`` selects
+the neighbours, forms the numerator and denominator, divides with two
+quotient bits a cycle, rounds and drives the mirror outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - The patch's last pixel is on the input pins.
+   * - 1
+     - Input register at the west edge.
+   * - 2
+     - Absolute differences and accumulation; the SADs are final.
+   * - 3 and 4
+     - 25-way minimum, three comparison levels then two.
+   * - 5
+     - Neighbour select, numerator and denominator.
+   * - 6 to 8
+     - Restoring division of 32 abs(n) by d, five quotient bits.
+   * - 9
+     - Rounding, sign and the integer part.
+   * - 10
+     - Output register at the east edge; ``mir_valid`` is high.
+
+The quotient q = floor(32 abs(n) / d) lies in 0 to 16, and the rounded offset
+is (q + 1) / 2, truncated, with the sign of n.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_bank0`` to ``u_bank3``
+     - RM_IHPSG13_1P_2048x64_c2_bm_bist
+     - 784.48 x 626.70
+     - One bank per modulator state
+   * - ``u_ref0``, ``u_ref1``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+     - Live and spare references
+
+The wrappers tie A_DLY to 1 and the BIST inputs to 0, and disable the memory
+while ``scan_en`` is high. A read returns its data after the next clock edge.
+At the slow corner the 2048-word macro's clock-to-output is 9.0 to 9.2 ns, so
+its read data goes straight into capture flops within about 50 um of its
+pins. Every macro input needs hold delay.
+
+Scan and clock gates
+--------------------
+
+Every flip-flop is a scan flip-flop. Eight chains are stitched by placement
+after the first global placement: chains 0 to 6 on ``clk`` and chain 7 on
+``axi_clk``. No chain mixes clocks or ends on a synchronizer's first stage.
+Clock gates (``clock_gate``) switch the window delay line, the line buffer,
+the lane pipeline, the matrix shadows and the register file. With
+``scan_mode`` high, ``reset_sync`` passes its reset port straight through.
