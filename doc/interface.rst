@@ -226,8 +226,9 @@ ignored in every other transfer. Pixel (row r, column c) of a frame belongs to
 bin (r / 16, c / 16), so a frame has 64 by 64 bins of 256 pixels.
 
 An accumulation adds N frames of each of the four states into four banks, one
-bank a state. N is taken from ``NFRAMES`` (1 to 16) when the accumulation
-starts. Each bank holds one 24-bit sum a bin. The first frame of a state in an
+bank a state. N (1 to 16) is the core's copy of ``NFRAMES`` at the ``pix_sof`` of
+the first frame that the accumulation keeps, and holds until the
+accumulation ends. Each bank holds one 24-bit sum a bin. The first frame of a state in an
 accumulation writes its bin sums, and each later frame of that state adds into
 them. When every state holds N frames, the accumulation is complete and its
 map is demodulated. A new accumulation then starts with the next frame.
@@ -360,9 +361,10 @@ and its neighbours S(-1) and S(+1) in that axis, the other coordinate held:
 
 so the offset is rounded to the nearest 1/16 pixel, with ties away from zero.
 Because S(0) is the minimum, abs(n) is at most d / 2 and the offset lies in
--8..8. The offset of an axis is 0, and that axis's flag is set in
+-8..8. The offset of an axis is 0, and that axis's BORDER flag is set in
 ``TRK_RESULT``, when the minimum lies on the border of the grid in that axis
-(shift -2 or +2) or when d is 0.
+(shift -2 or +2). Off the border d is never 0: it would need S(-1) equal to
+S(0), and the tie rule would then have chosen S(-1).
 
 The shift of an axis is 16 times its integer shift plus its offset, in 1/16
 pixel, -32 to +32:
@@ -508,7 +510,7 @@ Register map
      - 0
      - The last tracker result: bits 6:0 X and 14:8 Y (signed), bit 16
        VALID (a result exists), bit 17 SENT (it went out on the mirror port),
-       bit 18 BORDER_X, bit 19 BORDER_Y, bit 20 FLAT_X, bit 21 FLAT_Y.
+       bit 18 BORDER_X, bit 19 BORDER_Y.
    * - 0x40 to 0x7C
      - ``MATRIX[s][k]``
      - RW
@@ -544,7 +546,7 @@ STATUS.APPLY_BUSY is high from the write until the copy is complete.
    * - Value
      - When the core uses it
    * - ``NFRAMES``
-     - Copied at once. Used from the next accumulation that starts.
+     - Copied at once. Used from the next accumulation's first frame.
    * - ``IDLE``
      - Copied at once. Used at once.
    * - ``PATCH``

@@ -207,8 +207,9 @@ and then preloads the first 58 reference pixels into the window.
 
 ``trk_window`` is a 117-pixel delay line (1,404 flops behind a clock gate).
 For region pixel p, reference pixel p + 58 enters it, which puts the 5 x 5
-neighbourhood of the live pixel on its 25 taps: tap (dx, dy) is 58 + 28 dy +
-dx pixels behind the newest.
+neighbourhood of the live pixel on its 25 taps: tap (dx, dy) is 58 - 28 dy -
+dx pixels behind the newest, since the newest is R(x + 4, y + 4) for live pixel
+L(x, y).
 
 Each of the 25 ``trk_pe`` takes the absolute difference of the live pixel and
 its tap and adds it into a 22-bit accumulator for the patch's pixels. The
