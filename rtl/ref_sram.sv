@@ -1,0 +1,33 @@
+// Reference memory wrapper
+
+module ref_sram (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        en,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [47:0] wdata,
+  output logic [47:0] rdata
+);
+
+  RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+    .A_CLK      (clk),
+    .A_MEN      (en & ~scan_en),
+    .A_WEN      (we),
+    .A_REN      (~we),
+    .A_ADDR     (addr),
+    .A_DIN      (wdata),
+    .A_DLY      (1'b1),
+    .A_DOUT     (rdata),
+    .A_BM       ({48{1'b1}}),
+    .A_BIST_CLK (1'b0),
+    .A_BIST_EN  (1'b0),
+    .A_BIST_MEN (1'b0),
+    .A_BIST_WEN (1'b0),
+    .A_BIST_REN (1'b0),
+    .A_BIST_ADDR(8'b0),
+    .A_BIST_DIN (48'b0),
+    .A_BIST_BM  (48'b0)
+  );
+
+endmodule
