@@ -251,7 +251,7 @@ The accumulation has three states, seen in ``STATUS``:
    * - ``DEMOD``
      - The map is read out. ``pix_ready`` is low until the last read of the
        map has been issued, then the block enters ``ACCUM`` with a new, empty
-       accumulation.
+       accumulation. The last words of the map leave after that.
 
 An accumulation boundary is either an idle gap or a start command. An idle gap
 is ``IDLE`` consecutive cycles in which no pixel is transferred while
@@ -285,7 +285,17 @@ boundary at once.
      - ``ERROR.STRAY`` is set. The frames counted are dropped and the block
        enters ``ALIGN``.
 
+``pix_ready`` falls in the second cycle after the transfer of the last pixel
+of the frame that completes the accumulation, so the detector can transfer
+one more pixel. That pixel is kept and becomes the first pixel of the next
+accumulation.
+
 A frame counts only once all its pixels have been transferred. A frame that
+is discarded is counted in ``DISCARDS`` when its last pixel arrives, and a
+frame cut short by an early ``pix_sof`` is not counted. An idle gap or a
+start command in the middle of a frame discards that frame. In the same
+cycle, a frame error acts before a boundary, and a boundary acts before the
+cycle's pixel. A frame that
 is dropped leaves no trace in the map, because the next frame of its state in
 a new accumulation writes without reading. After a frame error the block
 discards frames until the next idle gap or start command, so that the next
@@ -318,13 +328,13 @@ Each M[s][k] is a signed 18-bit number with 16 fraction bits (-2.0 to
 value fits in 28 bits and is sent sign-extended to 32 bits. Ties go to the
 even integer for negative values as well (-2.5 gives -2, -3.5 gives -4).
 
-With ``stokes_ready`` held high, a map leaves in 16,384 consecutive cycles
-with four lanes and in 32,768 cycles with two (one word every other cycle).
 The demodulation time of a map is counted from the cycle of its first
-transfer to the cycle of its last, inclusive. The block never drops or
-repeats a word when ``stokes_ready`` is low. Words leave only while the block
-is in ``DEMOD``, and ``pix_ready`` stays low until the last read of the map
-has been issued, so binning and demodulation never share a bank port.
+transfer to the cycle of its last, inclusive. With ``stokes_ready`` held
+high, it is 16,384 cycles with four lanes (one word every cycle) and 32,767
+with two (one word every other cycle). The block never drops or repeats a
+word when ``stokes_ready`` is low. ``pix_ready`` stays low until the last read
+of the map has been issued, so binning and demodulation never share a bank
+port.
 
 Tracker
 -------
@@ -414,7 +424,7 @@ After ``rst_n`` both references are incomplete, so tracking starts after the
 first complete region has been swapped in.
 
 The least gap between the end of a region and the start of the next is 64
-cycles, in which the block reloads the start of the reference. A region that
+cycles, in which the block reloads the start of the reference (it needs 62). A region that
 starts earlier is compared against a partly loaded reference, so its result
 is not defined. Camera frames in normal use leave far more.
 

@@ -203,7 +203,10 @@ region position and its region pixel count.
 pixels a word (196 words, pixel 4w + i in bits 12i + 11 to 12i), and reads the
 live macro ahead of the stream. It keeps both complete flags, the live
 select and the pending swap. At the end of a region it makes the live choice
-and then preloads the first 58 reference pixels into the window.
+and then preloads reference pixels 0 to 58 into the window. That is one
+pixel more than the taps span, because the PE works in the cycle after the
+input register, so R(p + 58) must already be in the window when pixel p
+arrives.
 
 ``trk_window`` is a 117-pixel delay line (1,404 flops behind a clock gate).
 For region pixel p, reference pixel p + 58 enters it, which puts the 5 x 5
@@ -214,6 +217,10 @@ L(x, y).
 Each of the 25 ``trk_pe`` takes the absolute difference of the live pixel and
 its tap and adds it into a 22-bit accumulator for the patch's pixels. The
 accumulators are cleared at the start of each region.
+
+The accumulators restart at the first patch pixel of each frame. Only one
+result is in flight at a time, because the patch's last pixels of two frames
+are far apart, so ``trk_subpix`` keeps one set of divider registers.
 
 ``trk_min`` finds the smallest SAD in two stages, and ``trk_subpix`` selects
 the neighbours, forms the numerator and denominator, divides with two
