@@ -1,0 +1,22 @@
+# Detailed placement
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage stitch
+
+# Repair slew, load and fanout, which builds the buffer tree of scan_en
+estimate_parasitics -placement
+repair_design
+
+# Repair setup on the placed wires
+# The constraints time scan_en from half a period in, so its tree must also be shallow enough.
+repair_timing -setup
+
+# Legalize within the slice regions
+detailed_placement -max_displacement $max_displacement
+improve_placement
+detailed_placement
+check_placement -verbose
+
+report_placed_timing "after detailed placement"
+report_design_area
+save_stage detail 1

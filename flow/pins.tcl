@@ -1,0 +1,63 @@
+# Pin placement
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage floorplan
+source $build_dir/floorplan_regions.tcl
+
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc span {low high} {
+  return [format "%.2f-%.2f" $low $high]
+}
+
+lassign $plan_region(west) west_llx west_lly west_urx west_ury
+lassign $plan_region(tracker) - tracker_lly - tracker_ury
+lassign $plan_region(pixel) - pixel_lly - pixel_ury
+lassign $plan_region(channel) channel_llx channel_lly channel_urx channel_ury
+
+# Detector and tracker streams on the west edge, each beside its input stage
+set pixel_ports [ports_matching {pix_*}]
+set tracker_ports [ports_matching {trk_*}]
+set_io_pin_constraint -pin_names $pixel_ports -region left:[span $pixel_lly $pixel_ury]
+set_io_pin_constraint -pin_names $tracker_ports -region left:[span $tracker_lly $tracker_ury]
+
+# Stokes stream and mirror shift at the channel's east mouth
+set east_ports [ports_matching {stokes_* mir_*}]
+set_io_pin_constraint -pin_names $east_ports -region right:[span $channel_lly $channel_ury]
+
+# AXI4-Lite and its clock and reset on the north edge over the west strip
+set axi_ports [ports_matching {s_axi_* axi_clk axi_rst_n}]
+set_io_pin_constraint -pin_names $axi_ports -region top:[span $west_llx $west_urx]
+
+# Core clock, reset and scan on the south edge under the west strip
+set south_ports [ports_matching {clk rst_n scan_*}]
+set_io_pin_constraint -pin_names $south_ports -region bottom:[span $west_llx $west_urx]
+
+# Fail on a port left without an edge
+set placed [concat $pixel_ports $tracker_ports $east_ports $axi_ports $south_ports]
+set all_ports [ports_matching *]
+if {[llength $placed] != [llength $all_ports]} {
+  set missing [lmap name $all_ports {expr {$name in $placed ? [continue] : $name}}]
+  error "pins: ports without an edge: $missing"
+}
+
+# Place each pin within its stretch of edge
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -min_distance $pin_min_distance -min_distance_in_tracks
+
+save_stage pins

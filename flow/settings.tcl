@@ -1,0 +1,109 @@
+# Layout settings
+
+# Design
+set top_module pda_top
+set thread_count 6
+set build_dir [expr {[info exists env(BUILD_DIR)] ? $env(BUILD_DIR) : "build/pda"}]
+set netlist [expr {[info exists env(NETLIST)] ? $env(NETLIST) : "build/pda/synth/pda_top.v"}]
+set sdc_file [expr {[info exists env(SDC_FILE)] ? $env(SDC_FILE) : "constraints/func.sdc"}]
+set signal_layers Metal2-Metal5
+set platform_dir [expr {[info exists env(PLATFORM_DIR)] ? $env(PLATFORM_DIR) : "$env(FLOW_HOME)/platforms/ihp-sg13g2"}]
+
+# Libraries
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set bank_macro RM_IHPSG13_1P_2048x64_c2_bm_bist
+set ref_macro RM_IHPSG13_1P_256x48_c2_bm_bist
+set macro_lefs [list $platform_dir/lef/$bank_macro.lef $platform_dir/lef/$ref_macro.lef]
+set slow_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform_dir/lib/${bank_macro}_slow_1p08V_125C.lib \
+  $platform_dir/lib/${ref_macro}_slow_1p08V_125C.lib]
+set fast_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform_dir/lib/${bank_macro}_fast_1p32V_m55C.lib \
+  $platform_dir/lib/${ref_macro}_fast_1p32V_m55C.lib]
+set rc_file $platform_dir/setRC.tcl
+# Bar the clock gate without test enable, which would break scan, the bus keeper and the cells of later steps.
+# The platform bars sg13g2_dfrbp_2 too.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
+# Floorplan
+# The outline is fixed: its derivation from the measured cell area stands in the design plan.
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set core_width 2415.84
+set core_height 1508.22
+set core_margin_x 7.68
+set core_margin_y 7.56
+set utilization_target 0.53
+# Cells grow by about this share from the scan netlist through the clock tree and the repairs.
+set repair_growth 0.15
+set west_strip_width 760.32
+# Every signal pin in the densest window of a macro's pin edge turns onto a track of its own in the halo.
+set pin_escape_window 40.0
+set pin_escape_layer Metal3
+set macro_obstruction_layers {Metal1 Metal2 Metal3}
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set pin_min_distance 2
+
+# Power grid
+# The straps are the block's supply pins, so the drop inside the block is the rails' and the via stacks'.
+# At this pitch that is about 1 mV at 75 mA, leaving nearly all of the 3% to the chip's grid.
+set supply_pin_layer TopMetal1
+set rail_width 0.44
+set strap_m5_width 1.84
+set strap_m5_pitch 45.36
+set strap_m5_offset 11.34
+set strap_tm1_width 2.20
+set strap_tm1_pitch 181.44
+set strap_tm1_offset 45.36
+
+# Scan
+set scan_chain_count 8
+set scan_axi_chains 1
+set scan_cell_map {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+# First stages of the sync2 and reset_sync instances, which must not end a chain
+set synchronizer_patterns {{\.u_sync\.stage1(\$|$)} {u_[a-z]+_reset\.stage1(\$|$)}}
+
+# Bit slices
+# PE n accumulates the SAD of shift (dx, dy) with n = 5 (dy + 2) + (dx + 2), so its columns run in raster order.
+set pe_register_pattern {^u_tracker\.u_pe_([0-9]+)\.acc_q\[([0-9]+)\]}
+set pe_count 25
+set pe_bits 22
+set pe_rows_per_bit 1
+set lane_register_pattern {^u_accum\.(?:gen_upper\.)?u_lane_([0-9]+)\.(op_sum_q|op_coef_q|stage1_low_q|stage1_high_q|prod_q)\[([0-9]+)\]}
+set lane_rows_per_bit 1
+set lane_column_width 150.00
+# Share of a slice box that its registers fill
+set slice_fill 0.65
+set port_register_depth 30.24
+set port_register_margin 10.0
+set port_register_gap 60.0
+set port_register_fill 0.5
+
+# Global placement
+set place_density 0.62
+set place_seed 1
+
+# Detailed placement
+set max_displacement 60
+
+# Routing estimate
+# Share of each layer's tracks held back from global routing, heavier low down where the cell pins crowd
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Checks
+# The placed layout lacks the clock tree and the repairs that the outline allows for, so the tolerance is wide.
+set utilization_tolerance 0.05
+set region_density_limit 0.65
+set west_strip_minimum 620.0

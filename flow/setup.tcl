@@ -1,0 +1,108 @@
+# Layout session setup
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set_thread_count $thread_count
+
+# Load the tool's own hooks, if the make include names them
+if {[info exists env(FLOW_HOOKS)] && $env(FLOW_HOOKS) ne ""} {
+  source $env(FLOW_HOOKS)
+}
+
+proc run_hook {name} {
+  if {[llength [info commands ::hook_$name]]} {
+    ::hook_$name
+  }
+}
+
+proc read_physical_libraries {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+}
+
+# Copy a memory view with its output load limit in the library's own unit
+# The views give 6.4e-14 in picofarads for the 64 fF that the datasheet means, which no wire meets.
+proc memory_view {lib} {
+  set copy $::build_dir/views/[file tail $lib]
+  file mkdir [file dirname $copy]
+  set in [open $lib]
+  set text [read $in]
+  close $in
+  set out [open $copy w]
+  puts -nonewline $out [string map {{max_capacitance  : "6.4e-14"} {max_capacitance  : "0.064"}} $text]
+  close $out
+  return $copy
+}
+
+proc read_timing_libraries {} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [set ::${corner}_libs] {
+      if {[string match *RM_IHPSG13_* [file tail $lib]]} {
+        set lib [memory_view $lib]
+      }
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Read the constraints, counting those that match nothing
+proc read_constraints {} {
+  tee -variable sdc_log [list read_sdc $::sdc_file]
+  set ::sdc_unmatched [regexp -all -line {not found|does nothing} $sdc_log]
+  if {$::sdc_unmatched > 0} {
+    puts "setup: $::sdc_unmatched constraints match nothing"
+  }
+  source $::rc_file
+  set_dont_use $::dont_use_cells
+}
+
+# Open the database of an earlier stage
+proc load_stage {stage} {
+  read_timing_libraries
+  read_db $::build_dir/$stage.odb
+  read_constraints
+}
+
+proc save_stage {stage {with_def 0}} {
+  file mkdir $::build_dir
+  write_db $::build_dir/$stage.odb
+  if {$with_def} {
+    write_def $::build_dir/$stage.def
+  }
+  puts "setup: saved $::build_dir/$stage.odb"
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc microns {dbu} {
+  return [expr {$dbu / double([[block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
+}
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Report setup slack, which the slow corner sets
+proc report_placed_timing {label} {
+  estimate_parasitics -placement
+  puts "timing: $label"
+  report_worst_slack -max
+  report_tns -max
+  report_checks -path_delay max -corner slow -group_path_count 5 -format end
+}

@@ -1,0 +1,32 @@
+# Broken floorplans for the floorplan check
+
+lassign $argv kind source target
+set in [open $source]
+set text [read $in]
+close $in
+
+switch $kind {
+  rotated_bank {
+    # Turn a north bank by 180 degrees, which points its pins at the north edge
+    set count [regsub {(- u_accum\.u_bank1\.u_macro RM_IHPSG13_1P_2048x64_c2_bm_bist \+ FIXED \( [0-9]+ [0-9]+ \)) N ;} \
+      $text {\1 S ;} text]
+  }
+  moved_pin {
+    # Move a Stokes output from the east edge to the west edge
+    set count [regsub {(- stokes_valid \+ NET stokes_valid [^;]*\+ PLACED \( )[0-9]+( [0-9]+ \) )N ;} \
+      $text {\1360\2N ;} text]
+  }
+  default {
+    puts "bad_floorplan: unknown case $kind"
+    exit 2
+  }
+}
+if {$count != 1} {
+  puts "bad_floorplan: $kind found nothing to change in $source"
+  exit 2
+}
+
+set out [open $target w]
+puts -nonewline $out $text
+close $out
+puts "bad_floorplan: wrote $target with $kind"
