@@ -1,0 +1,133 @@
+# Scan, reset, bit-slice, TopMetal2 and clock tree checks
+
+include tools/checks.mk
+
+CHECKS := $(BUILD)/checks
+CHECK_THREADS := 3
+SIM_SEED ?= 1
+PYTHON_EXE ?= python3
+
+# Layouts under check
+# Each check reads the final layout once the flow has written it, and until then the latest stage that it needs.
+FINAL_DEF ?= $(LAYOUT)/final/pda_top.def
+FINAL_GDS ?= $(LAYOUT)/final/pda_top.gds
+final_or = $(firstword $(wildcard $(FINAL_DEF)) $(1))
+SCAN_DEF ?= $(call final_or,$(LAYOUT)/stitch.def)
+SLICE_DEF ?= $(call final_or,$(LAYOUT)/detail.def)
+CLOCK_DEF ?= $(call final_or,$(LAYOUT)/cts.def)
+CLOCK_SDC ?= $(FUNC_SDC)
+TM2_GDS ?= $(FINAL_GDS)
+
+# Kit models of the cells and memories
+SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
+
+.PHONY: check-scan check-scan-fails check-x check-x-fails check-slices check-slices-fails check-tm2 check-tm2-fails \
+	report-clocks report-clocks-fails
+
+# Run a check into its log, show its progress lines, and fail unless it exits 0 with its PASS line
+# $(1) prefix of the progress lines, $(2) log, $(3) command
+define run_check
+	@mkdir -p $(dir $(2))
+	@( $(3); echo $$? >$(2).status ) 2>&1 | tee $(2) | grep --line-buffered -e "^$(1): " -e "^[A-Z0-9 ]* PASS" -e "^[A-Z0-9 ]* FAIL"; \
+		status=$$(cat $(2).status); \
+		if [ "$$status" != 0 ] || ! grep -q "^[A-Z0-9 ]* PASS" $(2); then \
+			grep -q "^[A-Z0-9 ]* FAIL" $(2) || { tail -5 $(2); echo "$(1): FAIL, the check did not finish (exit $$status, log $(2))"; }; \
+			exit 1; \
+		fi
+endef
+
+# Run a check that must fail, and show its FAIL lines
+# $(1) case, $(2) log, $(3) command, $(4) pattern of the line that the failure must print
+define expect_failure
+	@mkdir -p $(dir $(2))
+	@( $(3) ) >$(2) 2>&1 && { tail -5 $(2); echo "$(1): the broken input passed the check"; exit 1; }; \
+		grep -h "FAIL" $(2); \
+		grep -q -e "$(4)" $(2) || { tail -5 $(2); echo "$(1): the check failed without printing '$(4)'"; exit 1; }; \
+		echo "$(1): fails as it must"
+endef
+
+# Scan chains and the netlist of a layout, traced into a folder
+# $(1) layout, $(2) folder
+scan_trace = SCAN_DEF=$(1) SCAN_DIR=$(2) $(OPENROAD) -threads $(CHECK_THREADS) -no_splash -exit scripts/scan_chains.tcl
+
+# Shift mode simulation of a netlist with the chain lengths in a folder
+# $(1) netlist, $(2) folder
+scan_shift = printf '%s\n' $(SIM_MODELS) $(1) tests/scan_shift_tb.sv >$(2)/shift.f && \
+	$(call sim_run,$(2)/shift.f,scan_shift_tb,,+chains=$(2)/chains.txt)
+
+# Flush every scan chain of the layout's netlist
+check-scan: $(SCAN_DEF)
+	$(call run_check,scan,$(CHECKS)/scan/trace.log,$(call scan_trace,$(SCAN_DEF),$(CHECKS)/scan))
+	$(call run_check,scan,$(CHECKS)/scan/shift.log,$(call scan_shift,$(CHECKS)/scan/netlist.v,$(CHECKS)/scan))
+
+# A cut link in chain 2 and swapped links in chain 7 must fail those two chains and no other
+check-scan-fails: $(SCAN_DEF)
+	$(call run_check,scan,$(CHECKS)/scan_fails/trace.log,$(call scan_trace,$(SCAN_DEF),$(CHECKS)/scan_fails))
+	@SCAN_DEF=$(SCAN_DEF) SCAN_DIR=$(CHECKS)/scan_fails BAD_NETLIST=$(CHECKS)/scan_fails/broken.v \
+		$(OPENROAD) -threads $(CHECK_THREADS) -no_splash -exit tests/cases/bad_scan.tcl >$(CHECKS)/scan_fails/broken.log 2>&1 || \
+		{ cat $(CHECKS)/scan_fails/broken.log; exit 1; }
+	@grep -h "^bad_scan: " $(CHECKS)/scan_fails/broken.log
+	$(call expect_failure,check-scan-fails,$(CHECKS)/scan_fails/shift.log,$(call scan_shift,$(CHECKS)/scan_fails/broken.v,$(CHECKS)/scan_fails),^SCAN FAIL: broken chains 2 7$$)
+
+# Reset the RTL with the kit's models in four states, and watch the control outputs
+x_files = { printf '%s\n' $(SIM_MODELS) $(1) tests/reset_x_tb.sv >$(2); }
+
+check-x:
+	$(call run_check,x_check,$(CHECKS)/x/sim.log,$(call x_files,$(RTL_FILES),$(CHECKS)/x/files.f) && \
+		$(call sim_run,$(CHECKS)/x/files.f,reset_x_tb,LANES=$(LANES)))
+
+# The RTL with the write response valid left without reset must fail on s_axi_bvalid
+check-x-fails:
+	@mkdir -p $(CHECKS)/x_fails
+	@sed -f tests/cases/bvalid_no_reset.sed rtl/axi_regs.sv >$(CHECKS)/x_fails/axi_regs.sv
+	@[ "$$(diff rtl/axi_regs.sv $(CHECKS)/x_fails/axi_regs.sv | grep -c '^>')" = 1 ] || \
+		{ echo "check-x-fails: the patch does not change exactly one line of rtl/axi_regs.sv"; exit 1; }
+	$(call expect_failure,check-x-fails,$(CHECKS)/x_fails/sim.log,$(call x_files,$(patsubst rtl/axi_regs.sv,$(CHECKS)/x_fails/axi_regs.sv,$(RTL_FILES)),$(CHECKS)/x_fails/files.f) && \
+		$(call sim_run,$(CHECKS)/x_fails/files.f,reset_x_tb,LANES=$(LANES)),^x_check: s_axi_bvalid FAIL)
+
+# Sliced registers inside their regions and in bit order
+slice_check = SLICE_DEF=$(1) LANES=$(LANES) $(OPENROAD) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_slices.tcl
+
+check-slices: $(SLICE_DEF)
+	$(call run_check,slices,$(CHECKS)/slices/check.log,$(call slice_check,$(SLICE_DEF)))
+
+# A PE register moved out of its column, and two bits of a PE swapped with their regions, must each fail
+SLICE_CASES := $(CHECKS)/slices_fails
+
+check-slices-fails: $(SLICE_DEF)
+	@mkdir -p $(SLICE_CASES)
+	@tclsh tests/cases/bad_slices.tcl moved_register $(SLICE_DEF) $(SLICE_CASES)/moved_register.def
+	$(call expect_failure,check-slices-fails: moved_register,$(SLICE_CASES)/moved_register.log,$(call slice_check,$(SLICE_CASES)/moved_register.def),^slices: regions FAIL: u_tracker.u_pe_12.acc_q.7.)
+	@tclsh tests/cases/bad_slices.tcl swapped_bits $(SLICE_DEF) $(SLICE_CASES)/swapped_bits.def
+	$(call expect_failure,check-slices-fails: swapped_bits,$(SLICE_CASES)/swapped_bits.log,$(call slice_check,$(SLICE_CASES)/swapped_bits.def),^slices: bit_order FAIL: pe3 bit 5 )
+
+# TopMetal2 lines against the kit's TM2.bR
+check-tm2:
+	$(call run_check,tm2,$(CHECKS)/tm2/check.log,TM2_GDS=$(TM2_GDS) $(PYTHON_EXE) scripts/check_tm2.py)
+
+# Two 6 um lines 3 um apart over 60 um must fail
+check-tm2-fails:
+	@mkdir -p $(CHECKS)/tm2_fails
+	@$(PYTHON_EXE) tests/cases/tm2_lines.py $(CHECKS)/tm2_fails/tm2_lines.gds
+	$(call expect_failure,check-tm2-fails,$(CHECKS)/tm2_fails/check.log,TM2_GDS=$(CHECKS)/tm2_fails/tm2_lines.gds $(PYTHON_EXE) scripts/check_tm2.py,TM2.bR FAIL. 3.00 um apart)
+
+# Insertion delay and skew of both trees at both corners, and their balance
+# The constraints are read as sign-off reads them, with scan_en held.
+clock_report = env -u SCAN_EN_FREE CLOCK_DEF=$(1) CLOCK_SDC=$(CLOCK_SDC) CLOCK_DIR=$(2) \
+	$(OPENROAD) -threads $(CHECK_THREADS) -no_splash -exit scripts/report_clocks.tcl
+
+report-clocks: $(CLOCK_DEF)
+	$(call run_check,clocks,$(CHECKS)/clocks/report.log,$(call clock_report,$(CLOCK_DEF),$(CHECKS)/clocks))
+
+# The AXI tree made late by five delay cells at its root must fail the balance
+report-clocks-fails: $(CLOCK_DEF)
+	@mkdir -p $(CHECKS)/clocks_fails
+	@CLOCK_DEF=$(CLOCK_DEF) LATE_DEF=$(CHECKS)/clocks_fails/late_axi_tree.def $(OPENROAD) -threads $(CHECK_THREADS) \
+		-no_splash -exit tests/cases/late_axi_tree.tcl >$(CHECKS)/clocks_fails/late_axi_tree.log 2>&1 || \
+		{ tail -20 $(CHECKS)/clocks_fails/late_axi_tree.log; exit 1; }
+	@grep -h "^late_axi_tree: " $(CHECKS)/clocks_fails/late_axi_tree.log
+	$(call expect_failure,report-clocks-fails,$(CHECKS)/clocks_fails/report.log,$(call clock_report,$(CHECKS)/clocks_fails/late_axi_tree.def,$(CHECKS)/clocks_fails),^CLOCKS FAIL: axi_clk's mean arrival less clk's lies outside)
