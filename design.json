@@ -28,17 +28,65 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 11.43, "target_ns": 11.43},
-    {"port": "axi_clk", "period_ns": 22.86, "target_ns": 22.86}
+    {
+      "port": "clk",
+      "period_ns": 11.43,
+      "target_ns": 11.43
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 22.86,
+      "target_ns": 22.86
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
-  "bench": {"top": "tb_pda", "files": ["tb/tb_pda.sv"], "inc": [], "data": [], "plusargs": ["+test=workload"]},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tb_pda",
+    "files": [
+      "tb/tb_pda.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=axi +seed=2",
+      "+test=reset_core +seed=1",
+      "+test=reset_axi +seed=2",
+      "+test=reset_both +seed=3",
+      "+test=reset_sweep +seed=5",
+      "+test=tracker +seed=4",
+      "+test=frame_errors +seed=6"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/pda_model.py",
-  "macros": ["RM_IHPSG13_1P_2048x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
