@@ -292,8 +292,10 @@ accumulation.
 
 A frame counts only once all its pixels have been transferred. A frame that
 is discarded is counted in ``DISCARDS`` when its last pixel arrives, and a
-frame cut short by an early ``pix_sof`` is not counted. An idle gap or a
-start command in the middle of a frame discards that frame. In the same
+frame cut short by an early ``pix_sof`` is not counted. A start command in
+the middle of a frame discards that frame. An idle gap in the middle of a
+frame ends it there: the frame is dropped without a count, and any later
+pixel without ``pix_sof`` is a stray pixel. In the same
 cycle, a frame error acts before a boundary, and a boundary acts before the
 cycle's pixel. A frame that
 is dropped leaves no trace in the map, because the next frame of its state in

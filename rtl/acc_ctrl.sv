@@ -92,7 +92,11 @@ module acc_ctrl (
     if (restart) begin
       state_next   = ACCUM;
       count_next   = '0;
-      limit_next   = cfg_nframes;
+      binning_next = 1'b0;
+    end
+
+    // An idle gap ends the frame in progress unbinned
+    if (idle_gap) begin
       binning_next = 1'b0;
     end
 
@@ -102,6 +106,10 @@ module acc_ctrl (
       count_next   = '0;
       binning_next = 1'b0;
     end else if (frame_start) begin
+      // Take N at the first frame that an accumulation keeps
+      if (count_next == '0) begin
+        limit_next = cfg_nframes;
+      end
       if (state_next == ACCUM && count_next[pixel_state] < limit_next) begin
         binning_next     = 1'b1;
         frame_state_next = pixel_state;

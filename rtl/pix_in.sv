@@ -137,6 +137,8 @@ module pix_in (
         in_frame_q <= ~frame_end;
         index_q    <= index_q + 20'd1;
       end
+    end else if (idle_gap) begin
+      in_frame_q <= 1'b0;
     end
   end
 
