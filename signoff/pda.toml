@@ -28,6 +28,15 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# Read data of the memories
+[[timing.macro_pin]]
+name = ["u_accum.u_bank*.u_macro/A_DOUT*", "u_tracker.u_ref.u_ref*.u_macro/A_DOUT*"]
+reason = "the kit's Liberty gives the read data's capacitance limit as 6.4e-14 pF where the datasheet means 64 fF, so no load meets it; each bit drives one capture flop a short wire away"
+
+# More than 10,000 cells: the kit's main rules, as at a release
+[decks]
+extra_rules = false
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_out*"]
@@ -48,5 +57,10 @@ reason = "with scan_mode high the reset synchronizers pass the reset ports strai
 
 [[allow]]
 what = "constant_output"
-names = ["s_axi_rresp", "s_axi_bresp[0]"]
-reason = "reads always answer OKAY and a refused write answers SLVERR (2), so these response bits never change"
+names = ["s_axi_rresp"]
+reason = "every read answers OKAY: an unmapped address reads as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are word-addressed and written whole, as the interface specification states, and no register field lies above bit 25"
