@@ -285,3 +285,89 @@ after the first global placement: chains 0 to 6 on ``clk`` and chain 7 on
 Clock gates (``clock_gate``) switch the window delay line, the line buffer,
 the lane pipeline, the matrix shadows and the register file. With
 ``scan_mode`` high, ``reset_sync`` passes its reset port straight through.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area after scan, clock tree and repair,
+without fill and decap, over the core area less the macro area. The target
+is 53% at an aspect ratio of 1.6:1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - Value
+     - Source
+   * - Standard cells at synthesis
+     - 608,930 um2
+     - trial synthesis, four lanes
+   * - Scan flops (6,903 x 14.515 um2 more each)
+     - 100,198 um2
+     -
+   * - Clock tree and repair, 15% of the above
+     - 106,369 um2
+     - the kit's notes, 15 to 20%
+   * - Cells at the end of the flow
+     - 815,497 um2
+     -
+   * - Macros
+     - 2,108,234 um2
+     - four 784.48 x 626.70 and two 596.48 x 118.78
+   * - Core, cells / 0.53 + macros
+     - 3,646,908 um2
+     -
+   * - Core at 1.6:1
+     - 2,415.84 x 1,508.22 um
+     - 5,033 sites of 0.48 um, 399 rows of 3.78 um
+   * - Die, with 7.68 and 7.56 um margins
+     - 2,431.20 x 1,523.34 um, 3,703,587 um2
+     -
+
+The outline was derived from the four-lane trial netlist and is kept for two
+lanes, which leaves the utilization below 53% (see runs/). The banks sit
+flush with the north and south core edges, ``u_bank0`` and ``u_bank1`` in R0
+with their pins facing down and ``u_bank2`` and ``u_bank3`` mirrored (MX)
+with their pins facing up, so the four pin edges face a shared channel of
+254.82 um. Every signal pin of both macros lies on Metal2 along one long
+edge. A pin-side halo of four Metal3 tracks (15.12 um) lets the densest 40 um
+of pins escape; the other sides keep 0.96 um, the wide-metal spacing rounded
+to sites.
+
+The west strip is 760.32 um wide, so that ``u_ref0`` and ``u_ref1`` (596.48
+um) lie in it unrotated, flush with the west edge, with their pins facing
+the tracker array between them. Its width was chosen so that the west and
+east strips fill alike: the register file in the north-west corner, the
+pixel input and line buffer in the south-west, the tracker in the middle.
+The east strip (83.36 um) holds the Stokes sum, the output FIFO and the
+mirror output by their pins.
+
+Bands along the pin edges hold the port registers, so that the 35% of the
+period left to the pixel input is spent on wire to a register near the pin.
+The tracker's 25 PE columns (22 accumulator flops each, bit 0 at the bottom)
+and one column per lane (pipeline registers in bit order) are placement
+regions made by the slice script. The floorplan check reports the density of
+the channel, the west strip and the east strip; each must stay under 65%.
+
+Power grid
+----------
+
+Metal1 rails (0.44 um) follow the rows. Metal5 straps (1.84 um at a 45.36 um
+pitch) cross the macros and reach their Metal4 VDD!, VDDARRAY! and VSS!
+stripes. TopMetal1 straps (2.20 um at a 181.44 um pitch) run north to south
+and are the block's supply pins. TopMetal2 is left to the chip. The plan's
+Metal5 straps across the standard-cell core were dropped: the grid generator
+could not repair the channels with them, and Metal5 runs parallel to the
+rails, so in the rows it would carry no rail current. The rails reach
+TopMetal1 through stacked vias instead.
+
+The block takes about 75 mA. The drop inside the block is that of the rails
+and via stacks, about 1 mV, so nearly all of the 3% per rail is left to the
+chip's grid, which must add its own drop to this block's.
+
+Timing across the hierarchy
+---------------------------
+
+The block is one flat level, so there is no flat timing across a hierarchy
+to run: sign-off times the whole block at once.
