@@ -5,3 +5,14 @@ proc hook_after_global_placement {} {
   set clean [check_routability -allow_congestion]
   puts "hook: routability after global placement: [expr {$clean ? "clean" : "congested"}]"
 }
+
+# Leave out the buffers against switching neighbours, which no limit of the block asks for
+# The setting is kept in the database, so every later stage goes without them too.
+proc hook_before_clock_tree {} {
+  set_signoff_parts -noise_cures 0
+}
+
+# Bound the skew that the tree builder may spend on timing
+proc options_clock_tree_synthesis {} {
+  return [list -max_skew $::clock_skew_limit]
+}
