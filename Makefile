@@ -16,7 +16,7 @@ export FLOW_HOOKS := $(PNR_HOOKS)
 # Layout leaves scan_en free, so that repairs see the shift paths
 export SCAN_EN_FREE := 1
 
-.PHONY: floorplan place congestion pictures ci-flow check-floorplan check-floorplan-fails
+.PHONY: floorplan place cts route final gds views signoff congestion pictures ci-flow check-floorplan check-floorplan-fails
 
 # Checksum of the common settings and the named sections of the settings file
 settings_sum = $(shell for section in Design Libraries $(1); do sed -n "/^# $$section/,/^$$/p" flow/settings.tcl; done | \
@@ -47,12 +47,67 @@ $(eval $(call layout_stage,slices,$(LAYOUT)/scan.odb $(LAYOUT)/floorplan_regions
 $(eval $(call layout_stage,global,$(LAYOUT)/slices.odb,Global))
 $(eval $(call layout_stage,stitch,$(LAYOUT)/global.odb,Scan))
 $(eval $(call layout_stage,detail,$(LAYOUT)/stitch.odb,Detailed))
+$(eval $(call layout_stage,cts,$(LAYOUT)/detail.odb,Clock))
+$(eval $(call layout_stage,route,$(LAYOUT)/cts.odb,Clock Routing))
+$(eval $(call layout_stage,fill,$(LAYOUT)/route.odb,Fill))
+$(eval $(call layout_stage,final,$(LAYOUT)/fill.odb,Fill))
 $(LAYOUT)/stitch.def: $(LAYOUT)/stitch.odb ;
 $(LAYOUT)/detail.def: $(LAYOUT)/detail.odb ;
 
 floorplan: $(LAYOUT)/slices.odb
 
 place: $(LAYOUT)/detail.odb
+
+cts: $(LAYOUT)/cts.odb
+
+route: $(LAYOUT)/route.odb
+
+# Final layout, netlist, constraints and parasitics
+FINAL := $(LAYOUT)/final
+$(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).v: $(LAYOUT)/final.odb ;
+
+final: $(FINAL)/$(DESIGN_TOP).def
+
+# GDS of the routed block with the kit's cells and memories
+MACROS := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
+KIT_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+# The memories' layouts hold empty placeholder cells.
+EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)(\$$\d+)?
+
+gds: $(FINAL)/$(DESIGN_TOP).gds
+
+$(FINAL)/$(DESIGN_TOP).gds: $(FINAL)/$(DESIGN_TOP).def scripts/merge_gds.py
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --map $(PLATFORM_DIR)/sg13g2.map --lef $(KIT_LEF) --gds $(KIT_GDS) \
+		--top $(DESIGN_TOP) --allow-empty '$(EMPTY_CELLS)' --out $@.tmp.gds >$(LAYOUT)/logs/gds.log 2>&1 || \
+		{ tail -5 $(LAYOUT)/logs/gds.log; echo "gds: failed"; exit 1; }; \
+	mv $@.tmp.gds $@; grep -h "^gds: wrote" $(LAYOUT)/logs/gds.log; echo "gds: took $$(( $$(date +%s) - start )) s"
+
+# LEF abstract and timing models, each in a session of its own
+VIEWS := $(FINAL)/$(DESIGN_TOP).lef $(FINAL)/$(DESIGN_TOP)_slow.lib $(FINAL)/$(DESIGN_TOP)_fast.lib
+
+views: $(VIEWS) $(FINAL)/$(DESIGN_TOP).v
+
+$(FINAL)/$(DESIGN_TOP).lef: $(FINAL)/$(DESIGN_TOP).def flow/views.tcl
+	@echo "views: LEF abstract, log in $(LAYOUT)/logs/views_lef.log"
+	@VIEW=lef $(PNR_RUN) flow/views.tcl >$(LAYOUT)/logs/views_lef.log 2>&1 || \
+		{ tail -20 $(LAYOUT)/logs/views_lef.log; exit 1; }
+
+# The models are timed with the constraints in their sign-off form.
+$(FINAL)/$(DESIGN_TOP)_%.lib: $(FINAL)/$(DESIGN_TOP).def flow/views.tcl $(SDC_FILES)
+	@echo "views: $* corner model, log in $(LAYOUT)/logs/views_$*.log"
+	@env -u SCAN_EN_FREE VIEW=$* $(PNR_RUN) flow/views.tcl >$(LAYOUT)/logs/views_$*.log 2>&1 || \
+		{ tail -20 $(LAYOUT)/logs/views_$*.log; exit 1; }
+
+# Every check of sign-off on the finished block
+SIGNOFF_LOG := $(BUILD)/signoff-pda.log
+SIGNOFF_CORES ?= 8
+
+signoff: final gds views
+	@echo "signoff: running, log in $(SIGNOFF_LOG)"
+	@signoff run signoff/pda.toml -j $(SIGNOFF_CORES) >$(SIGNOFF_LOG) 2>&1; status=$$?; tail -3 $(SIGNOFF_LOG); exit $$status
 
 # Global route estimate and macro paths of the placed layout
 congestion: $(LAYOUT)/detail.odb
@@ -62,8 +117,14 @@ congestion: $(LAYOUT)/detail.odb
 	@sed -n '/Final congestion report/,/^Total/p' $(LAYOUT)/logs/congestion.log
 	@grep -h "Tightest area\|^worst slack\|^tns" $(LAYOUT)/logs/congestion.log | sort -u
 
-# Picture of the placed layout for the documents
-pictures: doc/layout_placed.png
+# Pictures of the placed and the routed layout for the documents
+pictures: doc/layout_placed.png doc/layout_routed.png
+
+doc/layout_routed.png: $(FINAL)/$(DESIGN_TOP).def flow/picture.tcl
+	@echo "pictures: $@"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=3.5 \
+		$(OPENROAD) -no_splash -exit flow/picture.tcl >$(LAYOUT)/logs/picture_routed.log 2>&1 || \
+		{ tail -20 $(LAYOUT)/logs/picture_routed.log; exit 1; }
 
 doc/layout_placed.png: $(LAYOUT)/detail.def flow/picture.tcl
 	@echo "pictures: $@"
@@ -102,3 +163,6 @@ check-floorplan-fails: $(LAYOUT)/detail.def
 		grep -h "FAIL" $(LAYOUT)/cases/$$name.log; \
 		echo "check-floorplan-fails: $$name fails as it must"; \
 	done
+include mk/checks.mk
+include mk/bench.mk
+include mk/ci.mk

@@ -6,7 +6,9 @@ working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Each row below is a fault shown with its
 failing case, the fix that the specification now carries, and the test or run
-that covers it. Tests are runs of the top-level testbench (``+test=NAME``).
+that covers it. Tests are runs of the top-level testbench (``+test=NAME``). The runs outside
+the sign-off list take a whole accumulation or more each; ``make bench-long``
+and ``make bench-full`` run them.
 
 First review
 ------------
@@ -27,7 +29,8 @@ First review
      - serious
      - The three ready inputs only advance their own two-entry output stage.
        All other inputs are registered first.
-     - ``workload`` (16,384 words in 16,384 cycles), ``axi``
+     - ``workload`` (every word of a map with ready held high, one a cycle
+       per lane pair), ``axi``
    * - R2
      - A command sent as a toggle, with one side reset alone, makes a command
        that nobody asked for. A reset can make a crossing flop metastable.
@@ -36,7 +39,7 @@ First review
        synchronizer. Commands are one-cycle levels acted on at their rising
        edge, and the receiver ignores edges until its synchronizers refill.
        Sticky status is kept in the core.
-     - ``resets``, ``crossing``
+     - ``reset_core``, ``reset_axi``, ``reset_sweep``
    * - R3
      - ``axi_rst_n`` in mid-accumulation returns the matrix to its reset
        value, or a half-written matrix is caught at demodulation start.
@@ -44,7 +47,8 @@ First review
      - The core works only from copies loaded by an apply command.
        ``axi_rst_n`` resets neither the configuration registers nor the
        copies.
-     - ``config``
+     - ``workload`` (AXI reset and matrix writes without apply in
+       mid-accumulation), ``config`` (outside the sign-off list)
    * - R4
      - An early ``pix_sof`` leaves bin rows unwritten, so later frames add
        onto stale data. A 17th frame at N = 16 can pass 24 bits.
@@ -52,7 +56,8 @@ First review
      - The line buffer restarts at every ``pix_sof``. A frame counts only
        when complete. Frame errors drop the accumulation, and a frame of a
        full state is discarded.
-     - ``frames``
+     - ``frame_errors``; ``frames`` and ``full_n16`` (outside the sign-off
+       list)
    * - R5
      - A swap taking effect at ``trk_sof`` leaves no cycles for the preload.
        After reset the live reference holds power-up data. A cut frame
@@ -81,8 +86,8 @@ First review
        :sup:`23` read as signed give negative products.
      - minor
      - Range corrected. The lane takes the sum as a 25-bit signed operand.
-     - Model cases on the border, ``demod_large`` (outside the sign-off
-       list, N = 9)
+     - Tracker cases on the border in ``workload`` and ``tracker``;
+       ``full_n16`` (outside the sign-off list)
 
 Second review
 -------------
@@ -104,14 +109,14 @@ Second review
      - After ``rst_n`` or a frame error the block discards frames until an
        accumulation boundary (an idle gap or a start command). A gap reached
        with frames missing is an error and drops the accumulation.
-     - ``realign``
+     - ``frame_errors``; ``schedule`` (outside the sign-off list)
    * - S2
      - A deferred apply copies whatever the register file holds later, and an
        AXI reset during an apply loads reset values.
      - serious
      - Writes to the configuration registers are refused while an apply is in
        progress, and the registers are reset by ``rst_n`` alone.
-     - ``config``
+     - ``workload``; ``config`` (outside the sign-off list)
    * - S3
      - Moving the patch sends shifts measured against the old patch's
        reference.
@@ -124,4 +129,4 @@ Second review
      - serious
      - Commands are one-cycle levels acted on at their rising edge; edges are
        ignored while the receiving synchronizers refill after a reset.
-     - ``resets``, ``crossing``
+     - ``reset_core``, ``reset_axi``, ``reset_sweep``

@@ -3,6 +3,17 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage stitch
 
+# Drop the density limits that guided global placement
+# The legalizer would clear them out and pack their cells against their edges.
+foreach blockage [[block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# Put a buffer on every data port, which sign-off asks of a block's ports
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout, which builds the buffer tree of scan_en
 estimate_parasitics -placement
 repair_design

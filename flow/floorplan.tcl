@@ -96,13 +96,15 @@ proc pin_halo {master} {
 set bank_halo [pin_halo $bank_master]
 set ref_halo [pin_halo $ref_master]
 
-# Keep the other sides one wide-metal spacing clear, since the macros' obstructions are wide metal
+# Keep the other sides clear by a wide-metal spacing, since the macros' obstructions are wide metal,
+# and by the well spacing, since the cells' n-wells must keep off the memories' buried n-layer
 set spacing 0
 foreach layer $macro_obstruction_layers {
   set spacing [expr {max($spacing, [[[ord::get_db_tech] findLayer $layer] getSpacing [dbu 100] [dbu 100]])}]
 }
-set side_halo [snap [microns $spacing] $site_width]
-puts [format "floorplan: side halo %.2f um from a spacing of %.2f um" $side_halo [microns $spacing]]
+set side_halo [snap [expr {max([microns $spacing], $macro_well_spacing)}] $site_width]
+puts [format "floorplan: side halo %.2f um from a metal spacing of %.2f um and a well spacing of %.2f um" \
+  $side_halo [microns $spacing] $macro_well_spacing]
 
 # Place the banks as a 2x2 array east of the west strip
 # North banks keep R0 so their pins face down into the channel; south banks are mirrored to face up.
@@ -193,6 +195,16 @@ create_blockage -region [list [expr {[microns [$box xMin]] - $side_halo}] \
 set box [$ref(1) getBBox]
 create_blockage -region [list [expr {[microns [$box xMin]] - $side_halo}] [microns [$box yMax]] \
   [expr {[microns [$box xMax]] + $side_halo}] [expr {[microns [$box yMax]] + $ref_halo}]]
+
+# Thin out the corridor beside each reference macro
+# Traffic between the west corners and the core turns round the macros' east side, and with cells at full
+# density there the first gcells overflow in global routing. The limit guides global placement alone.
+foreach index {0 1} {
+  set box [$ref($index) getBBox]
+  set x0 [expr {[microns [$box xMax]] + $side_halo}]
+  create_blockage -region [list $x0 [expr {[microns [$box yMin]] - $ref_halo}] [expr {$x0 + $corridor_guide_width}] \
+    [expr {[microns [$box yMax]] + $ref_halo}]] -max_density $guide_density
+}
 
 # Cut the rows under the macros and their side spacing
 cut_rows -halo_width_x $side_halo -halo_width_y $side_halo

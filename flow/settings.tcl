@@ -2,7 +2,7 @@
 
 # Design
 set top_module pda_top
-set thread_count 6
+set thread_count 8
 set build_dir [expr {[info exists env(BUILD_DIR)] ? $env(BUILD_DIR) : "build/pda"}]
 set netlist [expr {[info exists env(NETLIST)] ? $env(NETLIST) : "build/pda/synth/pda_top.v"}]
 set sdc_file [expr {[info exists env(SDC_FILE)] ? $env(SDC_FILE) : "constraints/func.sdc"}]
@@ -24,6 +24,9 @@ set fast_libs [list \
   $platform_dir/lib/${bank_macro}_fast_1p32V_m55C.lib \
   $platform_dir/lib/${ref_macro}_fast_1p32V_m55C.lib]
 set rc_file $platform_dir/setRC.tcl
+set rc_rules $platform_dir/IHP_rcx_patterns.rules
+# Capacitance of the slow and fast corners over the nominal extraction
+set rc_spread {slow 1.12 fast 0.88}
 # Bar the clock gate without test enable, which would break scan, the bus keeper and the cells of later steps.
 # The platform bars sg13g2_dfrbp_2 too.
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
@@ -45,6 +48,11 @@ set west_strip_width 760.32
 set pin_escape_window 40.0
 set pin_escape_layer Metal3
 set macro_obstruction_layers {Metal1 Metal2 Metal3}
+# The kit's NBL.c rule keeps 3.2 um of p-well between a memory's buried n-layer and another well.
+set macro_well_spacing 3.2
+# Cell density, in percent, that global placement keeps beside the reference macros and along the PE array's edges
+set guide_density 40
+set corridor_guide_width 28.8
 
 # Pins
 set pin_layer_horizontal Metal3
@@ -81,9 +89,13 @@ set pe_register_pattern {^u_tracker\.u_pe_([0-9]+)\.acc_q\[([0-9]+)\]}
 set pe_count 25
 set pe_bits 22
 set pe_rows_per_bit 1
+# Rows along each long edge of the PE array that global placement keeps at the guide density
+set pe_edge_rows 6
+set pe_corridor_width 28.8
 set lane_register_pattern {^u_accum\.(?:gen_upper\.)?u_lane_([0-9]+)\.(op_sum_q|op_coef_q|stage1_low_q|stage1_high_q|prod_q)\[([0-9]+)\]}
 set lane_rows_per_bit 1
 set lane_column_width 150.00
+set lane_edge_width 28.8
 # Share of a slice box that its registers fill
 set slice_fill 0.65
 set port_register_depth 30.24
@@ -100,7 +112,35 @@ set max_displacement 60
 
 # Routing estimate
 # Share of each layer's tracks held back from global routing, heavier low down where the cell pins crowd
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Detailed routing takes seconds on this block, so Metal2 and Metal3 hold back less than the reserves that keep
+# it short on larger ones. Metal4 and Metal5 hold no cell pins, and only the supply straps' via stacks block them.
+set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.1}
+
+# Clock tree
+# Liberty allows eight loads on every driver, the tree's own included.
+set clock_fanout 8
+# Skew that the tree builder may spend on timing, at most
+set clock_skew_limit 0.15
+set bank_branch_buffer sg13g2_buf_4
+# Each buffer at the root of the AXI tree adds about this much latency at the slow corner
+set clock_balance_buffer sg13g2_buf_2
+set clock_balance_step 0.08
+set clock_balance_limit 20
+set setup_margin 0.0
+# The memories' inputs need hold time that the fast corner barely shows, so hold is repaired with margin everywhere.
+set hold_margin 0.1
+
+# Routing
+# Rounds that thin the cells around gcells that still overflow, to this density in percent, within this margin
+set spread_rounds 6
+set spread_density 40
+set spread_margin 14.4
+set antenna_diode sg13g2_antennanp
+# Diodes are added below the rules' ratios by this margin, in percent
+set antenna_margin 20
+
+# Fill
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 
 # Checks
 # The placed layout lacks the clock tree and the repairs that the outline allows for, so the tolerance is wide.

@@ -15,6 +15,14 @@ proc run_hook {name} {
   }
 }
 
+# Take the options that the tool's hooks add to a command
+proc tool_options {command} {
+  if {[llength [info commands ::options_$command]]} {
+    return [::options_$command]
+  }
+  return {}
+}
+
 proc read_physical_libraries {} {
   read_lef $::tech_lef
   read_lef $::cell_lef
@@ -58,6 +66,9 @@ proc read_constraints {} {
   }
   source $::rc_file
   set_dont_use $::dont_use_cells
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # Open the database of an earlier stage
@@ -105,4 +116,44 @@ proc report_placed_timing {label} {
   report_worst_slack -max
   report_tns -max
   report_checks -path_delay max -corner slow -group_path_count 5 -format end
+}
+
+# Report worst and total slack of setup and hold at each corner
+proc report_corner_timing {label} {
+  foreach corner {slow fast} {
+    puts [format "timing: %s, %s corner: setup %.3f ns (total %.2f), hold %.3f ns (total %.2f)" $label $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+}
+
+# Report the mean arrival of each clock at its registers, and its spread
+proc report_clock_tree_figures {} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    foreach clock {clk axi_clk} {
+      set arrivals [dict get [::clock_arrival::sinks $clock] $corner]
+      set values [dict values $arrivals]
+      puts [format "clock: %s at the %s corner: %d registers, mean arrival %.3f ns, from %.3f to %.3f ns" \
+        $clock $corner [llength $values] [::clock_arrival::mean $arrivals] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+  }
+}
+
+# Extract the routed wires and give each corner its own parasitics
+# The slow and fast corners take the nominal capacitance up and down by the spread of the kit's rule sets.
+proc read_corner_parasitics {stem} {
+  extract_parasitics -ext_model_file $::rc_rules
+  write_spef $stem.nom.spef
+  set in [open $stem.nom.spef]
+  set nominal [read $in]
+  close $in
+  foreach {corner scale} $::rc_spread {
+    set out [open $stem.$corner.spef w]
+    puts -nonewline $out [regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF"]
+    close $out
+    read_spef -corner $corner $stem.$corner.spef
+  }
 }

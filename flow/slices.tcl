@@ -66,23 +66,38 @@ proc slice_width {cells rows limit} {
 }
 
 # Stand the PE columns side by side across the tracker band, bit 0 lowest
-# The first columns keep clear of the band of port registers along the west edge.
+# The first columns keep clear of the band of port registers along the west edge. A corridor splits the
+# array in two, because the reference macros, the window and the minimum logic lie on both sides of it
+# and their nets would otherwise cross the rows of accumulator flops.
 lassign $plan_region(tracker) band_llx band_lly band_urx band_ury
 set band_llx [expr {$band_llx + $port_register_depth}]
-set column_width [snap_down [expr {($band_urx - $band_llx) / $pe_count}] $site_width]
+set column_width [snap_down [expr {($band_urx - $band_llx - $pe_corridor_width) / $pe_count}] $site_width]
 set bit_height [expr {$pe_rows_per_bit * $row_height}]
+set array_width [expr {$pe_count * $column_width + $pe_corridor_width}]
 set array_lly [row_edge [expr {($band_lly + $band_ury - $pe_bits * $bit_height) / 2}]]
-set array_llx [expr {$band_llx + [snap_down [expr {($band_urx - $band_llx - $pe_count * $column_width) / 2}] $site_width]}]
+set array_llx [expr {$band_llx + [snap_down [expr {($band_urx - $band_llx - $array_width) / 2}] $site_width]}]
+set west_columns [expr {($pe_count + 1) / 2}]
 for {set pe 0} {$pe < $pe_count} {incr pe} {
-  set x0 [expr {$array_llx + $pe * $column_width}]
+  set x0 [expr {$array_llx + $pe * $column_width + ($pe < $west_columns ? 0 : $pe_corridor_width)}]
   for {set bit 0} {$bit < $pe_bits} {incr bit} {
     set y0 [expr {$array_lly + $bit * $bit_height}]
     set width [slice_width $pe_cell($pe,$bit) $pe_rows_per_bit $column_width]
     make_slice slice_pe${pe}_bit$bit [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $bit_height}]] $pe_cell($pe,$bit)
   }
 }
-puts [format "slices: PE columns at a pitch of %.2f um, %.2f um high from (%.2f, %.2f)" \
-  $column_width [expr {$pe_bits * $bit_height}] $array_llx $array_lly]
+puts [format "slices: PE columns at a pitch of %.2f um, %.2f um high from (%.2f, %.2f), corridor after column %d" \
+  $column_width [expr {$pe_bits * $bit_height}] $array_llx $array_lly [expr {$west_columns - 1}]]
+
+# Thin out the cells along the array's long edges
+# The accumulators' nets leave the array through these edges, and with the cells beside them at full
+# density the vertical tracks there overflow in global routing.
+set array_urx [expr {$array_llx + $array_width}]
+set array_ury [expr {$array_lly + $pe_bits * $bit_height}]
+set band_height [expr {$pe_edge_rows * $row_height}]
+create_blockage -region [list $array_llx [expr {$array_lly - $band_height}] $array_urx $array_lly] \
+  -max_density $guide_density
+create_blockage -region [list $array_llx $array_ury $array_urx [expr {$array_ury + $band_height}]] \
+  -max_density $guide_density
 
 # Stand each lane's column under the bank pair that feeds it
 # Lane k multiplies bank k (four lanes) or banks k and k + 2 (two), so even lanes sit west and odd lanes east.
@@ -112,6 +127,12 @@ foreach lane $lanes {
       $lane_cell($lane,$bit)
   }
   puts [format "slices: lane %d column from (%.2f, %.2f), up to %.2f um wide" $lane $x0 $lane_lly $lane_column_width]
+
+  # Thin out the cells beside the column, which the multiplier's and the bank update's nets cross
+  set column_ury [expr {$lane_lly + $lane_bits * $bit_height}]
+  set x1 [expr {$x0 + $lane_column_width}]
+  create_blockage -region [list [expr {$x0 - $lane_edge_width}] $lane_lly $x0 $column_ury] -max_density $guide_density
+  create_blockage -region [list $x1 $lane_lly [expr {$x1 + $lane_edge_width}] $column_ury] -max_density $guide_density
 }
 
 # Find the register that a port reaches through buffers alone

@@ -49,9 +49,10 @@ copies of the buffer, which met three levels up the core tree.
      - 1.277
      - 1.283
 
-The remaining 740 hold buffers sit mostly at the memories' inputs, whose hold
+The remaining hold buffers sit mostly at the memories' inputs, whose hold
 times of up to 1.0 ns at the slow corner the plan already calls for. The
-balance is set on estimated wires. The routed core tree is faster than its
-estimate, so on the extracted layout the AXI tree ends 0.14 ns after the core
-tree at the slow corner and 0.05 ns after it at the fast corner, inside the lag
-window but not yet balanced on the routed wires.
+balance is set on estimated wires. Sign-off, on the extracted layout, puts the
+mean arrival of ``axi_clk`` at 1.714 ns and of ``clk`` at 1.416 ns at the slow
+corner, and 0.863 ns and 0.601 ns at the fast corner. With the 0.25 ns middle
+of the lag window taken off, the AXI tree ends 0.05 ns and 0.01 ns after the
+core tree.

@@ -44,10 +44,10 @@ The fixes, each checked on the congestion map of the next route:
      - Final flow
    * - Overflow before repair (tracks)
      - 29
-     - 0
+     - 1
    * - Overflow before detailed routing (tracks)
      - 36
-     - 0, after one thinning round (1 before it)
+     - 0, after three thinning rounds (1 before them)
    * - Tightest area against detailed-routing capacity
      - 102% under the array
      - 102% above the array
@@ -59,7 +59,11 @@ The fixes, each checked on the congestion map of the next route:
      - 1.236
 
 The layer reserves are lighter than the 0.65, 0.5 and 0.15 that served other
-IHP blocks, which were chosen for the time of detailed routing. The tightest
-window still reads 102% of what detailed routing can fill, so the area above
-the array, where the 550 sum bits gather into the subpixel logic, stays the
-first place to look when the tracker grows.
+IHP blocks, which were chosen for the time of detailed routing. The last
+single track sits at the north-east corner of the upper reference macro
+(gcell at 612.0, 1339.2), where the register file's wires turn down the
+corridor to the core, and it took three thinning rounds on the current
+netlist. The tightest window still reads 102% of what detailed routing can
+fill, so that corner and the area above the array, where the 550 sum bits
+gather into the subpixel logic, are the first places to look when the
+tracker or the register file grows.

@@ -1,0 +1,107 @@
+# Routing
+
+source [file join [file dirname [info script]] setup.tcl]
+set clock_tree_built 1
+load_stage cts
+file mkdir $build_dir/reports
+
+# Report the overflow of the last global route
+proc report_overflow {log label} {
+  set overflow 0
+  regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow
+  puts "route: $label, overflow $overflow"
+  return $overflow
+}
+
+# Route globally on the signal layers
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer share} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+tee -variable route_log [list global_route -allow_congestion -verbose \
+  -congestion_report_file $build_dir/reports/congestion.rpt]
+report_overflow $route_log "global route"
+estimate_parasitics -global_routing
+report_corner_timing "after global route"
+
+# Repair the limits that the routes break, then timing
+# An unconditional repair here splits hundreds of nets that meet their limits, and their buffers crowd the
+# tracker's edges.
+tee -variable limit_report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+if {[regexp {VIOLATED} $limit_report]} {
+  repair_design
+}
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Boxes of the gcells that the last global route overfilled
+proc overflow_boxes {report} {
+  set boxes {}
+  set in [open $report]
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $in
+  return $boxes
+}
+
+# Route the repaired placement globally afresh, and thin out the cells around any gcell that still overflows
+# A full route takes seconds here. A gcell or two may end a track over, where the local nets of the cells
+# beside it are the part of the demand that placement can move.
+set core [[block] getCoreArea]
+for {set round 1} {1} {incr round} {
+  set report $build_dir/reports/congestion_repaired.rpt
+  tee -variable route_log [list global_route -allow_congestion -verbose -congestion_report_file $report]
+  set overflow [report_overflow $route_log "global route after repair, round $round"]
+  if {$overflow == 0 || $round > $spread_rounds} {
+    break
+  }
+  set guides {}
+  foreach box [overflow_boxes $report] {
+    lassign $box x0 y0 x1 y1
+    puts "route: thinning the cells around the gcell at ($x0, $y0)"
+    lappend guides [create_blockage -max_density $spread_density -region [list \
+      [expr {max($x0 - $spread_margin, [microns [$core xMin]])}] [expr {max($y0 - $spread_margin, [microns [$core yMin]])}] \
+      [expr {min($x1 + $spread_margin, [microns [$core xMax]])}] [expr {min($y1 + $spread_margin, [microns [$core yMax]])}]]]
+  }
+  detailed_placement
+  foreach guide $guides {
+    odb::dbBlockage_destroy $guide
+  }
+  check_placement -verbose
+}
+if {$overflow > 0} {
+  error "route: global routing overflows before detailed routing"
+}
+estimate_parasitics -global_routing
+report_corner_timing "after global route repair"
+
+# Protect the gates of long nets with diodes
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement -verbose
+
+# Route in detail on the signal layers alone
+set route_options [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -output_drc $build_dir/reports/route_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+read_corner_parasitics $build_dir/route
+report_corner_timing "after detailed route"
+
+# Restore the hold margin that the routed wires have eaten into, and route the new buffers
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route {*}$route_options
+set antennas [check_antennas -report_file $build_dir/reports/antenna.rpt]
+puts "route: $antennas antenna violations after detailed routing"
+
+# Save the database before extraction, which drops the router's patches, then time it
+save_stage route
+read_corner_parasitics $build_dir/route
+report_corner_timing "after hold repair on the routed wires"

@@ -1,0 +1,56 @@
+# Continuous integration
+
+CI_DIR := $(BUILD)/ci
+CI_SIGNOFF_THREADS := 6
+# The stitched placement is the flow's last stage in CI
+CI_DEF := $(LAYOUT)/stitch.def
+
+# Steps, each a make target of its own
+CI_STEPS := ci-model ci-flow ci-lec ci-early check-floorplan check-floorplan-fails \
+	check-scan check-scan-fails check-slices check-slices-fails check-x check-x-fails check-tm2-fails bench-long
+
+.PHONY: ci ci-model ci-lec ci-early ci-signoff
+
+# Run every step, then the sign-off's function checks, and report the count
+ci:
+	@mkdir -p $(CI_DIR)
+	@echo "ci: sign-off function checks started in the background, log $(CI_DIR)/signoff.log"
+	@( $(MAKE) --no-print-directory ci-signoff >$(CI_DIR)/signoff.log 2>&1; echo $$? >$(CI_DIR)/signoff.status ) & \
+	passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+		echo "ci: $$step"; \
+		if $(MAKE) --no-print-directory $$step SCAN_DEF=$(CI_DEF) SLICE_DEF=$(CI_DEF); then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); missed="$$missed $$step"; echo "ci: $$step FAILED"; \
+		fi; \
+	done; \
+	echo "ci: waiting for the sign-off function checks"; \
+	wait; \
+	grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF|fail |note: survivor" $(CI_DIR)/signoff.log; \
+	if [ "$$(cat $(CI_DIR)/signoff.status)" = 0 ]; then \
+		passed=$$((passed + 1)); \
+	else \
+		failed=$$((failed + 1)); missed="$$missed ci-signoff"; \
+	fi; \
+	[ -z "$$missed" ] || echo "ci: failed:$$missed"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Model tests
+ci-model:
+	python3 -m pytest -q model
+
+# Lock, design, testbench, coverage and mutants, by the sign-off command
+ci-signoff:
+	signoff run signoff/pda.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_THREADS) --out $(CI_DIR)/signoff
+
+# Equivalence of the stitched placement's netlist with the RTL
+ci-lec: $(CI_DEF)
+	@mkdir -p $(CI_DIR)/placed
+	$(call run_check,scan,$(CI_DIR)/placed/trace.log,$(call scan_trace,$(CI_DEF),$(CI_DIR)/placed))
+	$(MAKE) --no-print-directory lec NETLIST=$(CI_DIR)/placed/netlist.v
+
+# Constraints and taps of the placed design, by the sign-off command
+ci-early: $(CI_DEF)
+	signoff run signoff/pda.toml --early $(CI_DEF) --out $(CI_DIR)/early
