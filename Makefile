@@ -38,7 +38,7 @@ $(LAYOUT)/$(1).odb: $(LAYOUT)/$(1).sha256
 endef
 
 # Stages, the files each one reads and its sections of the settings
-$(eval $(call layout_stage,floorplan,$(NETLIST),Floorplan))
+$(eval $(call layout_stage,floorplan,$(NETLIST),Floorplan Global))
 $(LAYOUT)/floorplan_regions.tcl: $(LAYOUT)/floorplan.odb ;
 $(eval $(call layout_stage,pins,$(LAYOUT)/floorplan.odb $(LAYOUT)/floorplan_regions.tcl,Pins))
 $(eval $(call layout_stage,grid,$(LAYOUT)/pins.odb,Power))
@@ -107,7 +107,25 @@ SIGNOFF_CORES ?= 8
 
 signoff: final gds views
 	@echo "signoff: running, log in $(SIGNOFF_LOG)"
-	@signoff run signoff/pda.toml -j $(SIGNOFF_CORES) >$(SIGNOFF_LOG) 2>&1; status=$$?; tail -3 $(SIGNOFF_LOG); exit $$status
+	@signoff run signoff/pda.toml -j $(SIGNOFF_CORES) >$(SIGNOFF_LOG) 2>&1; status=$$?; tail -3 $(SIGNOFF_LOG); \
+		echo "signoff: the project's own checks on the final layout"; \
+		$(MAKE) --no-print-directory own-checks || status=1; \
+		exit $$status
+
+# The project's own checks on the final layout, which the sign-off command does not make
+OWN_CHECKS := check-floorplan check-slices check-scan check-x check-tm2 report-clocks
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check CHECK_DEF=$(LAYOUT)/final/pda_top.def; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); echo "own-checks: $$check FAILED"; \
+		fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # Global route estimate and macro paths of the placed layout
 congestion: $(LAYOUT)/detail.odb

@@ -291,7 +291,8 @@ Floorplan
 
 Utilization is the standard-cell area after scan, clock tree and repair,
 without fill and decap, over the core area less the macro area. The target
-is 53% at an aspect ratio of 1.6:1.
+is 53% at an aspect ratio of 1.6:1. The outline is fixed at RTL freeze from
+the cell area of the final layout of the two-lane netlist.
 
 .. list-table::
    :header-rows: 1
@@ -300,55 +301,60 @@ is 53% at an aspect ratio of 1.6:1.
    * - Step
      - Value
      - Source
-   * - Standard cells at synthesis
-     - 608,930 um2
-     - trial synthesis, four lanes
-   * - Scan flops (6,903 x 14.515 um2 more each)
-     - 100,198 um2
-     -
-   * - Clock tree and repair, 15% of the above
-     - 106,369 um2
-     - the kit's notes, 15 to 20%
    * - Cells at the end of the flow
-     - 815,497 um2
-     -
+     - 705,243 um2
+     - final layout, LANES = 2
    * - Macros
      - 2,108,234 um2
      - four 784.48 x 626.70 and two 596.48 x 118.78
    * - Core, cells / 0.53 + macros
-     - 3,646,908 um2
+     - 3,438,881 um2
      -
-   * - Core at 1.6:1
-     - 2,415.84 x 1,508.22 um
-     - 5,033 sites of 0.48 um, 399 rows of 3.78 um
+   * - Core at 1.6:1, rounded up to sites and rows
+     - 2,345.76 x 1,466.64 um
+     - 4,887 sites of 0.48 um, 388 rows of 3.78 um
    * - Die, with 7.68 and 7.56 um margins
-     - 2,431.20 x 1,523.34 um, 3,703,587 um2
+     - 2,361.12 x 1,481.76 um, 3,498,613 um2
      -
+   * - Utilization
+     - 52.9%
+     - 705,243 over 1,332,151 um2
 
-The outline was derived from the four-lane trial netlist and is kept for two
-lanes, which leaves the utilization below 53% (see runs/). The banks sit
-flush with the north and south core edges, ``u_bank0`` and ``u_bank1`` in R0
-with their pins facing down and ``u_bank2`` and ``u_bank3`` mirrored (MX)
-with their pins facing up, so the four pin edges face a shared channel of
-254.82 um. Every signal pin of both macros lies on Metal2 along one long
-edge. A pin-side halo of four Metal3 tracks (15.12 um) lets the densest 40 um
-of pins escape; the other sides keep 0.96 um, the wide-metal spacing rounded
-to sites.
+The cell area hardly depends on the outline. The earlier, larger outline
+gave 705,368 um2 of cells, and the layout of this outline gives 705,243
+um2, which rounds to the same sites and rows.
 
-The west strip is 760.32 um wide, so that ``u_ref0`` and ``u_ref1`` (596.48
-um) lie in it unrotated, flush with the west edge, with their pins facing
-the tracker array between them. Its width was chosen so that the west and
-east strips fill alike: the register file in the north-west corner, the
-pixel input and line buffer in the south-west, the tracker in the middle.
-The east strip (83.36 um) holds the Stokes sum, the output FIFO and the
-mirror output by their pins.
+The banks sit flush with the north and south core edges, ``u_bank0`` and
+``u_bank1`` in R0 with their pins facing down and ``u_bank2`` and
+``u_bank3`` mirrored (MX) with their pins facing up, so the four pin edges
+face a shared channel of 213.24 um. Every signal pin of both macros lies on
+Metal2 along one long edge. A pin-side halo of four Metal3 tracks (15.12 um)
+lets the densest 40 um of pins escape, which leaves 183.00 um of the channel
+for cells, enough for the lanes' 42 bit rows (158.76 um). The other sides
+keep 3.36 um, the kit's 3.2 um of p-well between a memory's buried n-layer
+and another well, rounded to sites.
+
+Across the core, the bank pair with its keep-outs takes 1,576.00 um. The
+east strip is 66.08 um wide and holds the Stokes sum, the output FIFO and the
+mirror output by their pins. The west strip takes the other 703.68 um, so
+that ``u_ref0`` and ``u_ref1`` (596.48 um) lie in it unrotated, flush with
+the west edge, with their pins facing the tracker array between them. The
+corridor beside them is 100.48 um wide. The strip holds the register file in
+the north-west corner, the pixel input and line buffer in the south-west and
+the tracker in the middle. The pixel band is sized for its cells before
+repair at the placement density, because global placement fills any room
+left below ``u_ref1`` with the tracker's delay line. The register file's
+band also holds the lanes' matrix shadows, which are placed by the matrix
+registers that load them.
 
 Bands along the pin edges hold the port registers, so that the 35% of the
 period left to the pixel input is spent on wire to a register near the pin.
 The tracker's 25 PE columns (22 accumulator flops each, bit 0 at the bottom)
 and one column per lane (pipeline registers in bit order) are placement
-regions made by the slice script. The floorplan check reports the density of
-the channel, the west strip and the east strip; each must stay under 65%.
+regions made by the slice script. On the routed layout the floorplan check
+holds the utilization to 53% within 2 points, fillers and decap left out. It
+reports the density of the channel, the west strip and the east strip; each
+must stay under 65%.
 
 Power grid
 ----------

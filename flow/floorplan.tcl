@@ -121,6 +121,13 @@ set bank_east_edge [expr {$east_x + $bank_width}]
 set channel_lly [expr {$south_y + $bank_height}]
 set channel_ury $north_y
 
+# Fail where the bank pair spans other than the width that the strips were sized around
+if {abs($bank_east_edge - $west_x - $bank_pair_width) > 0.001} {
+  error [format "floorplan: the bank pair spans %.2f um, not %.2f" [expr {$bank_east_edge - $west_x}] $bank_pair_width]
+}
+puts [format "floorplan: core %.2f x %.2f um, west strip %.2f um, east strip %.2f um, channel %.2f um" \
+  $core_width $core_height [expr {$west_x - $core_llx}] [expr {$core_urx - $bank_east_edge}] [expr {$channel_ury - $channel_lly}]]
+
 # Estimate a unit's cell area after the scan swap and the repairs to come
 proc unit_area {patterns} {
   array set twin $::scan_cell_map
@@ -144,16 +151,22 @@ proc unit_area {patterns} {
   return [expr {$area * (1 + $::repair_growth)}]
 }
 
-# Share the strip's height out by the cells of each band, so that the bands fill alike
+# Share the strip's height out among the bands by their cells
 # The register file takes the north-west corner and the pixel input the south-west, by their pins.
+# The lanes' matrix shadows count with the register file, because placement keeps them by the matrix
+# registers that load them. Left out, they pushed the register file down the corridor beside u_ref0.
 set strip_usable [expr {$west_x - $side_halo - $core_llx}]
-set axi_area [unit_area {^u_axi\. ^u_ctrl\. ^u_core_reset\. ^u_axi_reset\.}]
+set axi_area [unit_area {^u_axi\. ^u_ctrl\. ^u_core_reset\. ^u_axi_reset\. ^u_accum\.u_lane_[0-9]+\.coef_q}]
 set pixel_area [unit_area {^u_accum\.u_pix_in\. ^u_accum\.u_bin_accum\.}]
 set tracker_area [unit_area {^u_tracker\.}]
 set strip_area [expr {$axi_area + $pixel_area + $tracker_area}]
 set free_height [expr {$core_height - 2 * ($ref_height + $ref_halo)}]
-set axi_band [snap [expr {$free_height * $axi_area / $strip_area}] $row_height]
-set pixel_band [snap [expr {$free_height * $pixel_area / $strip_area}] $row_height]
+
+# Size the pixel band for its unrepaired cells at the placement density, and share the rest by area
+# Room left below u_ref1 is taken by the tracker's delay line, which then splits across the macro and
+# drives the line buffer up the corridor beside it.
+set pixel_band [snap [expr {$pixel_area / (1 + $repair_growth) / ($strip_usable * $place_density)}] $row_height]
+set axi_band [snap [expr {($free_height - $pixel_band) * $axi_area / ($axi_area + $tracker_area)}] $row_height]
 puts [format "floorplan: west strip %.0f um2 of cells, %.0f%% of its free area" \
   $strip_area [expr {100 * $strip_area / ($free_height * $strip_usable)}]]
 puts [format "floorplan: register file %.0f um2 in %.2f um, pixel input %.0f um2 in %.2f um" \
@@ -173,6 +186,11 @@ set tracker_ury [expr {$ref0_y - $ref_halo}]
 puts [format "floorplan: tracker %.0f um2 between %.2f and %.2f um, %.0f%% of the band" \
   $tracker_area $tracker_lly $tracker_ury [expr {100 * $tracker_area / (($tracker_ury - $tracker_lly) * $strip_usable)}]]
 set channel_top [expr {$channel_ury - $bank_halo}]
+
+# Estimate the channel's fill from the units that the plan puts there
+set channel_area [unit_area {^u_accum\.u_cap[0-9] ^u_accum\.u_bank_rmw\. ^u_accum\.u_lane_ ^u_accum\.u_demod_ctrl\.}]
+puts [format "floorplan: channel %.0f um2 of cells, %.0f%% of its area" $channel_area \
+  [expr {100 * $channel_area / (($bank_east_edge - $west_x) * ($channel_top - $channel_lly - $bank_halo))}]]
 
 # Keep cells off the pin edges
 foreach index {0 1} {

@@ -32,18 +32,29 @@ set rc_spread {slow 1.12 fast 0.88}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
 # Floorplan
-# The outline is fixed: its derivation from the measured cell area stands in the design plan.
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
-set core_width 2415.84
-set core_height 1508.22
+# Size the core from the final layout's cells, with the clock tree, repairs and diodes but without fillers,
+# at the target utilization over the core less the six memories and at 1.6:1, rounded up to whole sites and rows.
+# The cells were measured on the layout of this outline, which gives 4,887 sites by 388 rows, 2345.76 x 1466.64 um.
+set utilization_target 0.53
+set aspect_ratio 1.6
+set final_cell_area 705243
+set macro_area 2108234
+set core_area [expr {$final_cell_area / $utilization_target + $macro_area}]
+set core_width [format %.2f [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width - 1e-6) * $site_width}]]
+set core_height [format %.2f [expr {ceil($core_width / $aspect_ratio / $row_height - 1e-6) * $row_height}]]
 set core_margin_x 7.68
 set core_margin_y 7.56
-set utilization_target 0.53
 # Cells grow by about this share from the scan netlist through the clock tree and the repairs.
 set repair_growth 0.15
-set west_strip_width 760.32
+# The bank pair with its keep-outs spans 1576.00 um on the site grid. The east strip keeps 66.08 um, which
+# holds the Stokes sum, its FIFO and the output registers at under 50%, and the west strip takes the other
+# 703.68 um. That leaves a corridor of 100.48 um beside the reference memories.
+set bank_pair_width 1576.00
+set east_strip_width 66.08
+set west_strip_width [format %.2f [expr {$core_width - $bank_pair_width - $east_strip_width}]]
 # Every signal pin in the densest window of a macro's pin edge turns onto a track of its own in the halo.
 set pin_escape_window 40.0
 set pin_escape_layer Metal3
@@ -104,7 +115,9 @@ set port_register_gap 60.0
 set port_register_fill 0.5
 
 # Global placement
-set place_density 0.62
+# The west strip fills to about 60% once repaired, and the floorplan sizes its bands around this target.
+# At 0.62 global placement had no room to keep each unit in its band and split the tracker across u_ref1.
+set place_density 0.70
 set place_seed 1
 
 # Detailed placement
@@ -143,7 +156,8 @@ set antenna_margin 20
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 
 # Checks
-# The placed layout lacks the clock tree and the repairs that the outline allows for, so the tolerance is wide.
-set utilization_tolerance 0.05
+# A placed layout lacks the clock tree and the repairs that the outline allows for, so its tolerance is wide.
+set utilization_tolerance 0.02
+set placed_utilization_tolerance 0.05
 set region_density_limit 0.65
 set west_strip_minimum 620.0

@@ -125,11 +125,13 @@ set west_x [expr {min([lindex [box_of $bank(0)] 0], [lindex [box_of $bank(2)] 0]
 set east_x [expr {max([lindex [box_of $bank(1)] 2], [lindex [box_of $bank(3)] 2])}]
 set channel_lly [expr {max([lindex [box_of $bank(2)] 3], [lindex [box_of $bank(3)] 3])}]
 set channel_ury [expr {min([lindex [box_of $bank(0)] 1], [lindex [box_of $bank(1)] 1])}]
+
+# Take the side keep-out as the floorplan does, from the wide-metal and the well spacing
 set spacing 0
 foreach layer $macro_obstruction_layers {
   set spacing [expr {max($spacing, [um [[$tech findLayer $layer] getSpacing [expr {100 * $dbu}] [expr {100 * $dbu}]]])}]
 }
-set side [expr {ceil($spacing / $site_width - 1e-6) * $site_width}]
+set side [expr {ceil(max($spacing, $macro_well_spacing) / $site_width - 1e-6) * $site_width}]
 
 # Size each macro's pin halo as the floorplan does, from the pins in the densest window
 proc pin_halo {master} {
@@ -166,15 +168,16 @@ foreach index {0 1} {
 verdict references_west [expr {[llength $ref_problems] == 0}] [expr {[llength $ref_problems] ? [join $ref_problems {; }] : "both inside the west strip"}]
 
 # Check that no cell enters a macro, its side spacing or its pin halo
+# The pin halo's box starts where the side spacing ends, so that the boxes never overlap and their areas add.
 set keepouts {}
 foreach inst $macros {
   lassign [box_of $inst] x0 y0 x1 y1
   set halo [pin_halo [$inst getMaster]]
   lappend keepouts [list [expr {$x0 - $side}] [expr {$y0 - $side}] [expr {$x1 + $side}] [expr {$y1 + $side}]]
   if {[$inst getOrient] in {R0 MY}} {
-    lappend keepouts [list [expr {$x0 - $side}] [expr {$y0 - $halo}] [expr {$x1 + $side}] $y0]
+    lappend keepouts [list [expr {$x0 - $side}] [expr {$y0 - $halo}] [expr {$x1 + $side}] [expr {$y0 - $side}]]
   } else {
-    lappend keepouts [list [expr {$x0 - $side}] $y1 [expr {$x1 + $side}] [expr {$y1 + $halo}]]
+    lappend keepouts [list [expr {$x0 - $side}] [expr {$y1 + $side}] [expr {$x1 + $side}] [expr {$y1 + $halo}]]
   }
 }
 set intruders {}
@@ -190,26 +193,58 @@ foreach inst $cells {
 verdict keepouts [expr {[llength $intruders] == 0}] \
   [expr {[llength $intruders] ? "[llength $intruders] cells in a macro's halo, such as [lindex $intruders 0]" : "no cell in a macro's halo"}]
 
-# Check the utilization by the plan's definition
-proc is_fill {master} {
-  return [string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]
+# Leave out fillers, decap and taps, by their class or their name
+# Clock tree, hold, repair and diode cells count as cells.
+proc is_filler {master} {
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    return 1
+  }
+  set name [$master getName]
+  foreach pattern [concat $::fill_cells {sg13g2_fill_* sg13g2_decap_* *tap*}] {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
 }
+set logic {}
+set fillers 0
+set filler_area 0.0
 set cell_area 0.0
 foreach inst $cells {
   set master [$inst getMaster]
-  if {![is_fill $master]} {
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[is_filler $master]} {
+    incr fillers
+    set filler_area [expr {$filler_area + $area}]
+  } else {
+    lappend logic $inst
+    set cell_area [expr {$cell_area + $area}]
   }
 }
+puts [format "check: %d cells of %.0f um2, %d fillers of %.0f um2 left out" \
+  [llength $logic] $cell_area $fillers $filler_area]
+
+# Check the utilization by the plan's definition
+# A routed layout holds the clock tree and every repair, so it must lie close to the target.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set tolerance [expr {$routed ? $utilization_tolerance : $placed_utilization_tolerance}]
 set macro_area 0.0
 foreach inst $macros {
   set macro_area [expr {$macro_area + [overlap [box_of $inst] $core_box]}]
 }
 set free_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly) - $macro_area}]
 set utilization [expr {$cell_area / $free_area}]
-verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-  [format "%.1f%% (%.0f um2 of cells over %.0f um2), target %.0f%% within %.0f points" \
-    [expr {100 * $utilization}] $cell_area $free_area [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+verdict utilization [expr {abs($utilization - $utilization_target) <= $tolerance + 1e-9}] \
+  [format "%.1f%% (%.0f um2 of cells over %.0f um2), target %.0f%% within %.0f points on the %s layout" \
+    [expr {100 * $utilization}] $cell_area $free_area [expr {100 * $utilization_target}] [expr {100 * $tolerance}] \
+    [expr {$routed ? "routed" : "placed"}]]
 
 # Check the density of each region of the plan
 set regions [list \
@@ -223,15 +258,13 @@ foreach {name box} $regions {
     set area [expr {$area - [overlap $box $keepout]}]
   }
   set used 0.0
-  foreach inst $cells {
-    set master [$inst getMaster]
-    if {![is_fill $master]} {
-      set used [expr {$used + [overlap [box_of $inst] $box]}]
-    }
+  foreach inst $logic {
+    set used [expr {$used + [overlap [box_of $inst] $box]}]
   }
   set density [expr {$used / $area}]
   verdict density_$name [expr {$density <= $region_density_limit}] \
-    [format "%.1f%% of %.0f um2, at most %.0f%%" [expr {100 * $density}] $area [expr {100 * $region_density_limit}]]
+    [format "%.1f%% (%.0f um2 of cells over %.0f um2), at most %.0f%%" [expr {100 * $density}] $used $area \
+      [expr {100 * $region_density_limit}]]
 }
 
 # Read the specification's layer limits
@@ -348,6 +381,11 @@ proc clock_port {net} {
   return $port
 }
 
+# Buffers, inverters and the delay cells of hold repair pass scan data and the scan enable on
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
+}
+
 # Find the scan inputs and scan outputs that a net reaches through buffers
 proc scan_loads {net} {
   set found {}
@@ -370,10 +408,9 @@ proc scan_loads {net} {
       }
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
-      set master [[$inst getMaster] getName]
       if {$pin eq "SCD"} {
         lappend found [list cell $inst]
-      } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      } elseif {[is_buffer $inst]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend todo [$output getNet]
@@ -463,7 +500,7 @@ if {$axi_chains != $scan_axi_chains || $core_chains != $scan_chain_count - $scan
 verdict scan_chains [expr {[llength $chain_problems] == 0}] \
   [expr {[llength $chain_problems] ? [join [lrange $chain_problems 0 4] {; }] : "lengths $lengths, clocks $clocks"}]
 
-# Check that scan_en reaches every scan enable through a tree of buffers
+# Check that scan_en reaches every scan enable through a tree of buffers and delay cells
 set net [[$block findBTerm scan_en] getNet]
 set level {}
 lappend level $net
@@ -481,10 +518,10 @@ while {[llength $level]} {
       }
       incr loads
       set inst [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      if {[is_buffer $inst]} {
         incr buffers
         foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend next [$output getNet]
           }
         }

@@ -6,10 +6,10 @@ set def_file $env(CLOCK_DEF)
 set sdc $env(CLOCK_SDC)
 set corners {slow fast}
 set clocks {clk axi_clk}
-# Bound the trees' difference so that, with the divider's lag of 0 to 0.5 ns at the ports
-# added, axi_clk reaches its registers within 0.5 ns of clk either way
-set lag_min -0.5
-set lag_max 0.0
+# Hold the trees' mean arrivals together within the skew bound of one tree, so that the lag at the
+# registers stays the divider's 0 to 0.5 ns at the ports, give or take a tree's own spread
+set lag_min -0.15
+set lag_max 0.15
 
 read_lef $tech_lef
 read_lef $cell_lef

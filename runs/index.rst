@@ -1,0 +1,74 @@
+Runs
+====
+
+Each row is a run that decided something; its record is beside this file.
+Slack is at the slow corner for setup and at the fast corner for hold, with
+5% OCV and 0.34 ns setup uncertainty. Area is standard cells without fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 9 9 9 9 8 8 12
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - 000-trial-synthesis
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 31,745
+     - 562,716
+   * - 001-clock-tree-balance
+     - clock tree
+     - 1.283
+     - 0
+     - -0.04 (unrepaired)
+     - 
+     - 
+     - 
+     - 
+   * - 002-global-route-overflow
+     - global route
+     - 1.173
+     - 0
+     - 0.056
+     - 29, then 0
+     - 
+     - 
+     - 
+   * - 003-routed-hold-margin
+     - detailed route
+     - 1.193
+     - 0
+     - 0.134
+     - 0
+     - 0
+     - 
+     - 
+   * - 004-signoff-well-spacing
+     - sign-off
+     - 1.186
+     - 0
+     - 0.110
+     - 0
+     - 763, then 0
+     - 29,853
+     - 705,368
+   * - 005-outline-at-freeze
+     - sign-off (layout and timing checks)
+     - 1.289
+     - 0
+     - 0.130
+     - 2, then 0
+     - 0
+     - 29,853
+     - 705,243
