@@ -257,8 +257,10 @@ An accumulation boundary is either an idle gap or a start command. An idle gap
 is ``IDLE`` consecutive cycles in which no pixel is transferred while
 ``pix_ready`` is high. The detector's gap between accumulations is 0.5 ms
 (43,750 cycles), so ``IDLE`` must lie between the longest pause inside an
-accumulation and 43,750 less the demodulation time. ``CMD.START`` is a
-boundary at once.
+accumulation and 43,750. A boundary is needed only in ``ALIGN``, where no
+map is being read, and the accumulation after a map starts empty, so the
+demodulation time does not count against it. ``CMD.START`` is a boundary at
+once.
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +425,9 @@ region. The swapped-in reference is used from the next region on.
 
 While the live reference is incomplete the block sends no shift.
 After ``rst_n`` both references are incomplete, so tracking starts after the
-first complete region has been swapped in.
+first complete region has been swapped in. The first region after ``rst_n``
+has no preloaded reference, so the X and Y that ``TRK_RESULT`` shows for it
+are not defined.
 
 The least gap between the end of a region and the start of the next is 64
 cycles, in which the block reloads the start of the reference (it needs 62). A region that

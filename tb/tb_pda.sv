@@ -650,6 +650,8 @@ module tb_pda;
       end else if (pix_ready) begin
         idle_count++;
         if (idle_count == core_idle) idle_boundary();
+      end else begin
+        idle_count = 0;
       end
 
       // camera stream
@@ -741,6 +743,11 @@ module tb_pda;
   int source_shares;
   logic [11:0] source_pixel;
   bit source_fill_high = 1'b0;
+  int unsigned source_pause_at = 0;
+  int source_pause = 0;
+  bit source_chained = 1'b0;
+  logic [1:0] source_chain_state;
+  int unsigned source_chain_pixels;
   int unsigned design_sum [4][BINS];
   bit design_on [4][BINS];
 
@@ -764,12 +771,29 @@ module tb_pda;
     endcase
   endfunction
 
+  // Start the chained frame in the cycle after the last pixel, as a
+  // detector streaming frames back to back does.
+  function automatic void source_chain_next();
+    source_frame_state = source_chain_state;
+    source_kind = KIND_RANDOM;
+    source_begin = 0;
+    source_position = 0;
+    source_end = source_chain_pixels;
+    source_loaded = 32'hFFFF_FFFF;
+    source_sof = 1'b1;
+    source_bubble = 0;
+    source_pause = 0;
+    source_chained = 1'b0;
+  endfunction
+
   always @(posedge clk) begin
     if (source_busy) begin
       if (pix_valid && pix_ready) source_position++;
+      if (!source_abort && source_position == source_end && source_chained) source_chain_next();
       if (source_abort || source_position == source_end) begin
         source_busy = 1'b0;
         source_abort = 1'b0;
+        source_pause = 0;
         pix_valid <= 1'b0;
         pix_sof <= 1'b0;
       end else begin
@@ -777,7 +801,10 @@ module tb_pda;
           source_pixel = source_value_at(source_position);
           source_loaded = source_position;
         end
-        if (source_bubble > 0 && source_bubble_run < 3 && random_range(0, 99) < source_bubble) begin
+        if (source_pause > 0 && source_position == source_pause_at) begin
+          pix_valid <= 1'b0;
+          source_pause--;
+        end else if (source_bubble > 0 && source_bubble_run < 3 && random_range(0, 99) < source_bubble) begin
           pix_valid <= 1'b0;
           source_bubble_run++;
         end else begin
@@ -809,6 +836,20 @@ module tb_pda;
     source_shares = shares;
     source_abort = 1'b0;
     source_busy = 1'b1;
+  endtask
+
+  // Queue a short frame to follow the one in progress without a free cycle
+  task automatic frame_chain(int state, int unsigned pixels);
+    source_chain_state = 2'(state);
+    source_chain_pixels = pixels;
+    source_chained = 1'b1;
+  endtask
+
+  // Hold pix_valid low for the given cycles before one pixel of the next frame
+  task automatic frame_pause(int unsigned position, int cycles);
+    wait (!source_busy);
+    source_pause_at = position;
+    source_pause = cycles;
   endtask
 
   task automatic frame_wait();
@@ -851,8 +892,8 @@ module tb_pda;
         trk_eol <= 1'b0;
       end else if (camera_bubble > 0 && random_range(0, 99) < camera_bubble) begin
         trk_valid <= 1'b0;
-        trk_sof <= 1'b0;
-        trk_eol <= 1'b0;
+        trk_sof <= random_word() % 4 == 0;
+        trk_eol <= random_word() % 4 == 0;
         trk_data <= 12'(random_word());
       end else begin
         trk_valid <= 1'b1;
@@ -902,6 +943,22 @@ module tb_pda;
 
   function automatic void region_random();
     for (int i = 0; i < REGION_PIXELS; i++) region_content[i] = int'(random_pixel());
+  endfunction
+
+  // Low-contrast granulation: two sinusoids a few counts high, the live
+  // region moved by a fraction of a pixel. The SADs stay in the thousands,
+  // so the parabola's denominator is small and every bit of its numerator
+  // moves the offset.
+  function automatic void region_low_contrast(real amplitude, real period_x, real period_y, real phase,
+                                              real shift_x, real shift_y);
+    for (int y = 0; y < 28; y++)
+      for (int x = 0; x < 28; x++) begin
+        real u = x + shift_x;
+        real v = y + shift_y;
+        real value = 2000.0 + amplitude * ($sin(6.283185307 * u / period_x + phase) +
+                                           $cos(6.283185307 * v / period_y + phase));
+        region_content[y * 28 + x] = int'(value) + int'(random_word() % 2);
+      end
   endfunction
 
   //--------------------------------------------------------------------------
@@ -1299,10 +1356,23 @@ module tb_pda;
   // Resets
   //--------------------------------------------------------------------------
 
+  // Each reset clears its outputs asynchronously. Judge them half a
+  // nanosecond after the reset falls, before a clock edge can clear them.
   task automatic reset_pulse(bit core, bit axi, int clocks = MIN_RESET);
     if (core) rst_n = 1'b0;
     if (axi) axi_rst_n = 1'b0;
-    #(period_ns * clocks);
+    #0.5;
+    if (checking && core) begin
+      if (pix_ready !== 1'b0 || stokes_valid !== 1'b0 || mir_valid !== 1'b0)
+        fail($sformatf("rst_n low for 0.5 ns: pix_ready %b, stokes_valid %b, mir_valid %b", pix_ready,
+                       stokes_valid, mir_valid));
+    end
+    if (checking && axi) begin
+      if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
+        fail($sformatf("axi_rst_n low for 0.5 ns: awready %b, wready %b, arready %b, bvalid %b, rvalid %b",
+                       s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+    end
+    #(period_ns * clocks - 0.5);
     if (core) rst_n = 1'b1;
     if (axi) axi_rst_n = 1'b1;
   endtask
@@ -1425,6 +1495,24 @@ module tb_pda;
     camera_region(bubble, gap);
   endtask
 
+  // Capture a low-contrast reference with a swap, then measure a moved copy.
+  task automatic tracker_low_contrast(int index, int bubble = 0);
+    real amplitude = 2.0 + index % 5;
+    real period_x = 9.0 + index % 6;
+    real period_y = 10.0 + (index * 7) % 5;
+    real phase = 0.7 * index;
+    real shift_x = random_range(-21, 21) / 16.0;
+    real shift_y = random_range(-21, 21) / 16.0;
+    command(CMD_SWAP);
+    settle();
+    region_low_contrast(amplitude, period_x, period_y, phase, 0.0, 0.0);
+    camera_region(bubble);
+    region_low_contrast(amplitude, period_x, period_y, phase, shift_x, shift_y);
+    camera_region(bubble);
+    if (expected_result_mode != 0) fail($sformatf("low-contrast pair %0d: result not sent", index));
+    check_result($sformatf("low-contrast pair %0d", index));
+  endtask
+
   // Capture case R with a swap, then measure case L against it.
   task automatic tracker_case(int index, int bubble = 0);
     logic [31:0] expected;
@@ -1527,7 +1615,7 @@ module tb_pda;
   endtask
 
   //--------------------------------------------------------------------------
-  // workload: one map at N = 1 with stokes_ready high, tracker frames alongside
+  // workload: one map at N = 2 with stokes_ready high, tracker frames alongside
   //--------------------------------------------------------------------------
 
   int camera_pause = 0;
@@ -1550,7 +1638,7 @@ module tb_pda;
     note("matrix writes without apply, then axi_rst_n");
     for (int i = 0; i < 16; i++) write_ok(ADDR_MATRIX + 8'(4 * i), matrix_word(18'(random_word())));
     reset_at_phase(1'b0, 1'b1, random_range(0, 1));
-    read_expect(ADDR_NFRAMES, 32'd1, 32'hFFFF_FFFF, "first read after axi_rst_n");
+    read_expect(ADDR_NFRAMES, 32'(reg_nframes), 32'hFFFF_FFFF, "first read after axi_rst_n");
     check_configuration("after axi_rst_n");
     check_status("after axi_rst_n");
     camera_hold = 1'b0;
@@ -1585,10 +1673,10 @@ module tb_pda;
     bit detector_done = 1'b0;
     int pairs = 0;
     int cycles;
-    watchdog_cycles = 4_700_000;
+    watchdog_cycles = 10_500_000;
     power_on();
     read_lanes();
-    configure_map(13, 1, 32768);
+    configure_map(13, 2, 10000);
     patch_set(5, 4, 34, 33);
     command(CMD_START);
     settle();
@@ -1596,20 +1684,36 @@ module tb_pda;
     camera_hold = 1'b0;
     fork
       begin
-        for (int s = 0; s < 4; s++) begin
-          note($sformatf("detector frame of state %0d", s));
-          frame_start(s, KIND_DESIGNED);
-          if (s == 1) begin
-            clk_wait(200000);
-            workload_frame_one();
+        for (int f = 0; f < 2; f++)
+          for (int s = 0; s < 4; s++) begin
+            note($sformatf("detector frame %0d of state %0d", f + 1, s));
+            frame_start(s, KIND_DESIGNED, FRAME_PIXELS, 1'b1, 0, 0, 12'd0, f, 2);
+            if (f == 0 && s == 1) begin
+              clk_wait(200000);
+              workload_frame_one();
+            end
+            if (f == 1 && s == 3) frame_chain(0, 1);
+            frame_wait();
+            if (f == 1 && s == 0) begin
+              note("third frame of state 0 at 4095, discarded");
+              frame_send(0, KIND_CONSTANT, FRAME_PIXELS, 1'b1, 0, 0, 12'd4095);
+            end
           end
-          frame_wait();
-        end
         check_case_bins();
-        note("map closed, reading out");
+        clk_wait(2);
+        if (!held_pixel) fail("the pixel after the closing one was not taken before pix_ready fell");
+        note("map closed, reading out; the next frame's first pixel is held");
         clk_wait(100);
         workload_demod();
         expect_map();
+
+        // The idle count starts when pix_ready rises again, so the frame
+        // begun by the held pixel ends IDLE cycles after that and the next
+        // pix_sof finds no frame in progress.
+        note("detector pause after the map, then a new frame");
+        clk_wait(core_idle + 100);
+        if (frame_open) fail("the model kept the held frame open through the pause after the map");
+        frame_send(1, KIND_RANDOM, 2048);
         detector_done = 1'b1;
       end
       begin
@@ -1746,6 +1850,22 @@ module tb_pda;
     check_errors("after clearing STRAY", 1'b0);
     read_expect(ADDR_ERROR, 32'd0, 32'hFFFF_FFFF, "ERROR cleared");
 
+    note("stray pixels, a cut region and a refused swap, cleared bit by bit");
+    frame_send(0, KIND_RANDOM, 2, 1'b0);
+    command(CMD_SWAP);
+    camera_build(camera_frame_width, camera_frame_height, patch_column, patch_row, 1'b0);
+    camera_play(12 * 28, 0, 80);
+    camera_random(0, 64);
+    if (expected_error != (ERR_STRAY | ERR_REGION_CUT | ERR_SWAP_REFUSED)) fail("the model expected other error bits than STRAY, REGION_CUT and SWAP_REFUSED");
+    check_errors("three bits set", 1'b0);
+    write_ok(ADDR_ERROR, ERR_REGION_CUT);
+    check_errors("after clearing REGION_CUT", 1'b0);
+    write_ok(ADDR_ERROR, ERR_EARLY_SOF | ERR_GAP);
+    check_errors("after clearing bits that are not set", 1'b0);
+    write_ok(ADDR_ERROR, ERR_STRAY | ERR_SWAP_REFUSED);
+    check_errors("after clearing the rest", 1'b0);
+    read_expect(ADDR_ERROR, 32'd0, 32'hFFFF_FFFF, "ERROR cleared again");
+
     note("a write right after APPLY");
     write_ok(ADDR_IDLE, 32'd300);
     write_ok(ADDR_CMD, CMD_APPLY);
@@ -1830,6 +1950,7 @@ module tb_pda;
 
   task automatic run_reset_core();
     int resp;
+    int refused;
     logic [31:0] value;
     watchdog_cycles = 600_000;
     power_on();
@@ -1900,6 +2021,49 @@ module tb_pda;
       end
     join
     check_clean_core("after the long reset");
+
+    // A refused write to ERROR changes nothing, also when it ends just
+    // after release: the stray pixel taken at release must still show.
+    refused = 0;
+    for (int lead = 0; lead < MIN_RESET; lead++) begin
+      note($sformatf("ERROR write started %0d cycles before rst_n rises, a stray pixel at release", lead));
+      fork
+        reset_at_phase(1'b1, 1'b0, lead % 2);
+        begin
+          wait (!rst_n);
+          clk_wait(MIN_RESET - lead);
+          reg_write(ADDR_ERROR, 32'h1F, resp);
+        end
+        begin
+          wait (!rst_n);
+          wait (rst_n);
+          frame_send(0, KIND_RANDOM, 1, 1'b0);
+        end
+      join
+      if (resp == SLVERR) refused++;
+      wait_core_ready();
+      check_errors($sformatf("ERROR write %0d cycles before release", lead));
+      check_status($sformatf("ERROR write %0d cycles before release", lead));
+    end
+    note($sformatf("%0d of %0d of these writes refused", refused, MIN_RESET));
+    if (refused == 0) fail("no ERROR write was refused around the release");
+
+    note("rst_n in the cycle of a mirror shift, with pix_ready high");
+    prepare_core(20000);
+    fork
+      camera_random();
+      begin
+        for (int i = 0; i < 4000; i++) begin
+          @(posedge clk);
+          #0.1;
+          if (mir_valid) break;
+        end
+        if (mir_valid !== 1'b1 || pix_ready !== 1'b1) fail("no mirror shift came with pix_ready high");
+        reset_pulse(1'b1, 1'b0);
+      end
+    join
+    check_clean_core("after rst_n in a mirror shift");
+    check_counters("after rst_n in a mirror shift");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1963,6 +2127,41 @@ module tb_pda;
       check_errors($sformatf("round %0d", round), 1'b0);
       check_counters($sformatf("round %0d", round));
     end
+
+    note("axi_rst_n with a read response waiting for rready");
+    rready_mode = 0;
+    axi_wait(2);
+    fork
+      reg_read(ADDR_NFRAMES, value, resp);
+      begin
+        wait (s_axi_rvalid);
+        @(posedge axi_clk);
+        #0.5;
+        if (s_axi_rvalid !== 1'b1) fail("read response not held with rready low");
+        reset_pulse(1'b0, 1'b1);
+      end
+    join
+    rready_mode = 1;
+    if (resp != LOST) fail($sformatf("read cut by axi_rst_n answered %0d", resp));
+    read_expect(ADDR_NFRAMES, 32'd5, 32'hFFFF_FFFF, "first read after a cut read");
+
+    note("axi_rst_n with a write response waiting for bready");
+    bready_mode = 0;
+    axi_wait(2);
+    fork
+      reg_write(8'h30, 32'hFFFF_FFFF, resp);
+      begin
+        wait (s_axi_bvalid);
+        @(posedge axi_clk);
+        #0.5;
+        if (s_axi_bvalid !== 1'b1) fail("write response not held with bready low");
+        reset_pulse(1'b0, 1'b1);
+      end
+    join
+    bready_mode = 1;
+    if (resp != LOST) fail($sformatf("write cut by axi_rst_n answered %0d", resp));
+    read_expect(8'h30, 32'd0, 32'hFFFF_FFFF, "unmapped address after a cut write");
+    check_configuration("after the cut responses");
 
     note("minimum-length axi_rst_n with a command just written");
     command(CMD_SWAP);
@@ -2213,6 +2412,31 @@ module tb_pda;
     note("reference cases at (2, 2) with 64-cycle gaps");
     for (int c = 0; c < tracker_cases; c++) tracker_case(c, c % 3 == 1 ? 15 : 0);
 
+    note("low-contrast patches moved by fractions of a pixel");
+    for (int i = 0; i < 12; i++) tracker_low_contrast(i, i % 4 == 3 ? 20 : 0);
+
+    note("swap written while a region is cut short: refused, the old reference stays live");
+    camera_random(0, 64);
+    settle();
+    check_status("spare complete before the cut region");
+    if (!complete[1 - live]) fail("the model has no complete spare before the cut region");
+    region_random();
+    camera_build(camera_frame_width, camera_frame_height, patch_column, patch_row, 1'b1);
+    fork
+      camera_play(14 * 28 + 9, 0, 80);
+      begin
+        clk_wait(6 * 28);
+        command(CMD_SWAP);
+      end
+    join
+    settle();
+    check_status("region cut short with a swap pending");
+    camera_random(0, 64);
+    settle();
+    check_result("frame after the refused swap");
+    check_errors("cut region and refused swap");
+    check_status("after the cut region");
+
     note("frame ending at region row 10, then a swap");
     camera_build(camera_frame_width, camera_frame_height, patch_column, patch_row, 1'b0);
     camera_play(10 * 28 + 5, 0, 80);
@@ -2233,7 +2457,7 @@ module tb_pda;
     check_errors("refused swap");
     check_status("refused swap");
 
-    note("patch not whole: a short row in_bin the region");
+    note("patch not whole: a short row in the region");
     patch_set(3, 3, 30, 30);
     command(CMD_SWAP);
     settle();
@@ -2449,6 +2673,29 @@ module tb_pda;
     read_lanes();
     write_ok(ADDR_IDLE, 32'd256);
     apply();
+    command(CMD_START);
+    settle();
+
+    note("pause of IDLE - 1 cycles inside a frame is no gap: the next pix_sof is early");
+    frame_pause(100, core_idle - 1);
+    frame_send(1, KIND_RANDOM, 300);
+    frame_send(2, KIND_RANDOM, 64);
+    if (expected_error != ERR_EARLY_SOF) fail("the model ended the frame at the pause of IDLE - 1 cycles");
+    settle();
+    check_errors("pause of IDLE - 1 cycles");
+    check_status("pause of IDLE - 1 cycles");
+    check_counters("pause of IDLE - 1 cycles");
+    clk_wait(400);
+    check_status("boundary after the short pause");
+
+    note("pause of exactly IDLE cycles inside a frame ends it: the rest is stray");
+    frame_pause(100, core_idle);
+    frame_send(3, KIND_RANDOM, 300);
+    if (expected_error != ERR_STRAY) fail("the model saw no gap at the pause of IDLE cycles");
+    settle();
+    check_errors("pause of IDLE cycles");
+    check_status("pause of IDLE cycles");
+    check_counters("pause of IDLE cycles");
     command(CMD_START);
     settle();
 
