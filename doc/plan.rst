@@ -286,6 +286,53 @@ Clock gates (``clock_gate``) switch the window delay line, the line buffer,
 the lane pipeline, the matrix shadows and the register file. With
 ``scan_mode`` high, ``reset_sync`` passes its reset port straight through.
 
+Size
+----
+
+Synthesis of the frozen RTL gives 29,853 standard cells (6,463 of them
+flops) and the six memories. Four lanes would add about 4,000 cells, so two
+lanes come nearest the planned 31,000 and were chosen; a map then takes
+32,767 cycles, inside the 43,750-cycle gap between accumulations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Flops
+   * - ``accum`` (binning, demodulation, two lanes)
+     - 13,694
+     - 260,064
+     - 3,292
+   * - ``tracker``
+     - 14,337
+     - 229,500
+     - 2,403
+   * - ``axi_regs``
+     - 1,621
+     - 43,714
+     - 699
+   * - ``core_ctrl``
+     - 176
+     - 4,132
+     - 65
+   * - reset synchronizers and top level
+     - 31
+     - 405
+     - 4
+
+The tracker is larger than the 10,000 cells first estimated, mostly in its
+1,404-flop window and 25 accumulators. Scan, the clock trees and repair
+bring the final layout to 705,243 um2 of cells.
+
+RTL freeze
+----------
+
+The RTL of commit ac74fe4 is frozen, with two lanes and the outline below.
+After freeze every RTL change names, in its commit, the report, review
+finding or failing test that called for it.
+
 Floorplan
 ---------
 

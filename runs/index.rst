@@ -72,3 +72,12 @@ Slack is at the slow corner for setup and at the fast corner for hold, with
      - 0
      - 29,853
      - 705,243
+   * - 006-signoff-pass
+     - whole sign-off, PASS
+     - 1.287
+     - 0
+     - 0.117
+     - 0
+     - 0
+     - 29,853
+     - 705,243
