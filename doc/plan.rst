@@ -329,7 +329,7 @@ bring the final layout to 705,243 um2 of cells.
 RTL freeze
 ----------
 
-The RTL of commit ac74fe4 is frozen, with two lanes and the outline below.
+The RTL of commit a20382b is frozen, with two lanes and the outline below.
 After freeze every RTL change names, in its commit, the report, review
 finding or failing test that called for it.
 

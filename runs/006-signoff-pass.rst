@@ -2,7 +2,7 @@ Whole sign-off of the frozen design
 ===================================
 
 The whole sign-off ran on the layout of the 53% outline (run 005) with the
-testbench that catches the mutant survivors, at commit ac74fe4, with
+testbench that catches the mutant survivors, at commit a20382b, with
 ``--record``. It ended ``SIGNOFF PASS pda: 29 passed``; frozen, rebuilt,
 levels, faults and record had nothing to judge. The project's own checks
 (``make own-checks``) then passed on the same final layout.
@@ -66,6 +66,40 @@ drawn; the insides of the memories, which are the kit's black boxes; glitch
 power; and 108 of 21,068 compare points of the final netlist against the
 RTL, in the lanes' multiplier, which rest on 20,000 random cycles instead of
 a proof. The stricter antenna deck of the kit's notes was not run.
+
+Clock trees
+-----------
+
+``make report-clocks`` on the same layout, with the source latency of
+``axi_clk`` set to zero, reads the insertion delay at every register and
+macro clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Pins
+     - Min / mean / max (ns)
+     - Skew (ns)
+   * - clk, slow
+     - 5,768
+     - 1.179 / 1.279 / 1.361
+     - 0.182
+   * - clk, fast
+     - 5,768
+     - 0.531 / 0.593 / 0.652
+     - 0.121
+   * - axi_clk, slow
+     - 701
+     - 1.331 / 1.352 / 1.392
+     - 0.061
+   * - axi_clk, fast
+     - 701
+     - 0.567 / 0.576 / 0.591
+     - 0.024
+
+The AXI tree's mean arrival lies 0.074 ns after the core tree's at the slow
+corner and 0.017 ns before it at the fast corner.
 
 Mutant survivors
 ----------------
