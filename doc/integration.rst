@@ -70,6 +70,13 @@ straps running north to south; connect them from TopMetal2, which the block
 leaves free. The drop inside the block is about 1 mV, so the chip's grid may
 take nearly all of the 3% per rail.
 
+Fill
+----
+
+The block has filler cells in every free site but no metal fill, so the
+kit's density rules were not run on it. The chip's fill covers the block's
+area; keep it outside the memories, whose own layout is the kit's.
+
 Port timing
 -----------
 

@@ -65,7 +65,9 @@ What this run did not check, as its notes say: the kit's extra DRC rules
 drawn; the insides of the memories, which are the kit's black boxes; glitch
 power; and 108 of 21,068 compare points of the final netlist against the
 RTL, in the lanes' multiplier, which rest on 20,000 random cycles instead of
-a proof. The stricter antenna deck of the kit's notes was not run.
+a proof. The stricter antenna deck of the kit's notes, meant for abstracts without
+antenna figures, was not run; the kit's memory LEFs carry theirs, which the
+antenna check reads.
 
 Clock trees
 -----------
