@@ -13,7 +13,8 @@ export NETLIST
 export SDC_FILE := $(FUNC_SDC)
 export PLATFORM_DIR
 export FLOW_HOOKS := $(PNR_HOOKS)
-# Layout leaves scan_en free, so that repairs see the shift paths
+# Layout leaves scan_en free, so that repairs see the shift paths; sign-off reads the constraints
+# with scan_en held, so every sign-off call takes it out again
 export SCAN_EN_FREE := 1
 
 .PHONY: floorplan place cts route final gds views signoff congestion pictures ci-flow check-floorplan check-floorplan-fails
@@ -107,7 +108,7 @@ SIGNOFF_CORES ?= 8
 
 signoff: final gds views
 	@echo "signoff: running, log in $(SIGNOFF_LOG)"
-	@signoff run signoff/pda.toml -j $(SIGNOFF_CORES) >$(SIGNOFF_LOG) 2>&1; status=$$?; tail -3 $(SIGNOFF_LOG); \
+	@env -u SCAN_EN_FREE signoff run signoff/pda.toml -j $(SIGNOFF_CORES) >$(SIGNOFF_LOG) 2>&1; status=$$?; tail -3 $(SIGNOFF_LOG); \
 		echo "signoff: the project's own checks on the final layout"; \
 		$(MAKE) --no-print-directory own-checks || status=1; \
 		exit $$status

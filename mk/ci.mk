@@ -43,7 +43,7 @@ ci-model:
 
 # Lock, design, testbench, coverage and mutants, by the sign-off command
 ci-signoff:
-	signoff run signoff/pda.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_THREADS) --out $(CI_DIR)/signoff
+	env -u SCAN_EN_FREE signoff run signoff/pda.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_THREADS) --out $(CI_DIR)/signoff
 
 # Equivalence of the stitched placement's netlist with the RTL
 ci-lec: $(CI_DEF)
@@ -53,4 +53,4 @@ ci-lec: $(CI_DEF)
 
 # Constraints and taps of the placed design, by the sign-off command
 ci-early: $(CI_DEF)
-	signoff run signoff/pda.toml --early $(CI_DEF) --out $(CI_DIR)/early
+	env -u SCAN_EN_FREE signoff run signoff/pda.toml --early $(CI_DEF) --out $(CI_DIR)/early

@@ -81,3 +81,12 @@ Slack is at the slow corner for setup and at the fast corner for hold, with
      - 0
      - 29,853
      - 705,243
+   * - 007-clean-checkout-signoff
+     - whole sign-off from a clean clone
+     - 1.287
+     - 0
+     - 0.117
+     - 0
+     - 0
+     - 29,853
+     - 705,243
