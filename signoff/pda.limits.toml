@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Ceiling on synthesized cells: twice the planned 31,000
+# Size for the size check: twice the estimate of 31,000 cells
 cells = 62000
 
 [limits]
@@ -101,3 +101,8 @@ max = 43750
 [[goal]]
 figure = "bench_tracker_latency"
 max = 12
+
+# Outline fixed at RTL freeze: 2,361.12 x 1,481.76 um, 53% utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 3498614
