@@ -192,6 +192,17 @@ Lane arithmetic
 Rounding half to even at bit 16 adds 2\ :sup:`15` - 1 plus bit 16 of the sum,
 then drops the 16 low bits.
 
+Each lane forms the product in two halves of the coefficient, nine bits each,
+registered after the first stage and joined in the second. A half is nine rows
+of the sum, each gated by one coefficient bit and shifted by its weight. The
+top row of the signed upper half weighs -256, so it is inverted and the 1 that
+completes its negation fills bit 0 of row 1, which the shift leaves empty. The
+rows are reduced to a sum and a carry word by a carry-save array of full
+adders written out in the RTL, and one adder joins the two words. Written as a
+``*`` operator, synthesis recoded the product in radix 4, and the equivalence
+check of the final netlist against the RTL could prove only the low bits of
+each half (runs/008-lane-product-equivalence.rst).
+
 Tracker
 -------
 

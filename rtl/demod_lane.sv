@@ -35,8 +35,14 @@ module demod_lane #(
   logic [32:0]              stage1_high_q;
   logic [41:0]              prod_q;
 
+  logic [8:0][32:0]         low_rows;
+  logic [8:0][32:0]         high_rows;
+  logic [32:0]              low_save;
+  logic [32:0]              low_carry;
+  logic [32:0]              high_save;
+  logic [32:0]              high_carry;
   logic [32:0]              low_next;
-  logic signed [32:0]       high_next;
+  logic [32:0]              high_next;
 
   // Decode the step into a bank sum half and a coefficient
   if (SOURCES == 2) begin : gen_two_sources
@@ -80,9 +86,37 @@ module demod_lane #(
     op_coef_q <= coef_q[coef_index];
   end
 
-  // Form the product of the sum with the low and high coefficient halves
-  assign low_next  = {9'd0, op_sum_q} * {24'd0, op_coef_q[8:0]};
-  assign high_next = $signed({9'd0, op_sum_q}) * $signed({{24{op_coef_q[17]}}, op_coef_q[17:9]});
+  // Form the partial products of the low and high coefficient halves
+  // The high half is signed, so its top row has the weight -256: it is inverted, and the 1 that completes
+  // the negation goes into bit 0 of row 1, which the shift leaves free.
+  always_comb begin
+    for (int row = 0; row < 9; row++) begin
+      low_rows[row]  = op_coef_q[row] ? 33'(33'(op_sum_q) << row) : 33'd0;
+      high_rows[row] = op_coef_q[9+row] ? 33'(33'(op_sum_q) << row) : 33'd0;
+    end
+    high_rows[8]    = ~high_rows[8];
+    high_rows[1][0] = 1'b1;
+  end
+
+  // Reduce the rows to a sum and a carry word
+  // The carry-save array is written out in full adders, so that synthesis keeps its form and the equivalence
+  // check can match it gate for gate; a product written with * is recoded in radix 4 and cannot be proved.
+  always_comb begin
+    low_save   = low_rows[0];
+    low_carry  = low_rows[1];
+    high_save  = high_rows[0];
+    high_carry = high_rows[1];
+    for (int row = 2; row < 9; row++) begin
+      {low_save, low_carry} = {low_save ^ low_carry ^ low_rows[row],
+                               ((low_save & low_carry) | (low_save & low_rows[row]) | (low_carry & low_rows[row])) << 1};
+      {high_save, high_carry} = {high_save ^ high_carry ^ high_rows[row],
+                                 ((high_save & high_carry) | (high_save & high_rows[row]) | (high_carry & high_rows[row])) << 1};
+    end
+  end
+
+  // Add the sum and carry words
+  assign low_next  = low_save + low_carry;
+  assign high_next = high_save + high_carry;
 
   always_ff @(posedge pipe_clk) begin
     stage1_low_q  <= low_next;
