@@ -17,7 +17,7 @@ export FLOW_HOOKS := $(PNR_HOOKS)
 # with scan_en held, so every sign-off call takes it out again
 export SCAN_EN_FREE := 1
 
-.PHONY: floorplan place cts route final gds views signoff congestion pictures ci-flow check-floorplan check-floorplan-fails
+.PHONY: floorplan place cts route final gds views signoff congestion route-usage pictures ci-flow check-floorplan check-floorplan-fails
 
 # Checksum of the common settings and the named sections of the settings file
 settings_sum = $(shell for section in Design Libraries $(1); do sed -n "/^# $$section/,/^$$/p" flow/settings.tcl; done | \
@@ -41,7 +41,7 @@ endef
 # Stages, the files each one reads and its sections of the settings
 $(eval $(call layout_stage,floorplan,$(NETLIST),Floorplan Global))
 $(LAYOUT)/floorplan_regions.tcl: $(LAYOUT)/floorplan.odb ;
-$(eval $(call layout_stage,pins,$(LAYOUT)/floorplan.odb $(LAYOUT)/floorplan_regions.tcl,Pins))
+$(eval $(call layout_stage,pins,$(LAYOUT)/floorplan.odb $(LAYOUT)/floorplan_regions.tcl,Pins Bit))
 $(eval $(call layout_stage,grid,$(LAYOUT)/pins.odb,Power))
 $(eval $(call layout_stage,scan,$(LAYOUT)/grid.odb,Scan))
 $(eval $(call layout_stage,slices,$(LAYOUT)/scan.odb $(LAYOUT)/floorplan_regions.tcl,Floorplan Bit))
@@ -119,6 +119,13 @@ congestion: $(LAYOUT)/detail.odb
 		{ tail -20 $(LAYOUT)/logs/congestion.log; exit 1; }
 	@sed -n '/Final congestion report/,/^Total/p' $(LAYOUT)/logs/congestion.log
 	@grep -h "Tightest area\|^worst slack\|^tns" $(LAYOUT)/logs/congestion.log | sort -u
+
+# Usage of each layer by region in the routing stage's first global route
+route-usage: $(LAYOUT)/cts.odb flow/route_usage.tcl
+	@echo "route-usage: routing the clock tree stage globally"
+	@$(PNR_RUN) flow/route_usage.tcl >$(LAYOUT)/logs/route_usage.log 2>&1 || \
+		{ tail -20 $(LAYOUT)/logs/route_usage.log; exit 1; }
+	@grep -h "^usage: " $(LAYOUT)/logs/route_usage.log
 
 # Pictures of the placed and the routed layout for the documents
 pictures: doc/layout_placed.png doc/layout_routed.png

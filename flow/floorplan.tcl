@@ -162,10 +162,10 @@ set tracker_area [unit_area {^u_tracker\.}]
 set strip_area [expr {$axi_area + $pixel_area + $tracker_area}]
 set free_height [expr {$core_height - 2 * ($ref_height + $ref_halo)}]
 
-# Size the pixel band for its unrepaired cells at the placement density, and share the rest by area
-# Room left below u_ref1 is taken by the tracker's delay line, which then splits across the macro and
-# drives the line buffer up the corridor beside it.
-set pixel_band [snap [expr {$pixel_area / (1 + $repair_growth) / ($strip_usable * $place_density)}] $row_height]
+# Size the pixel band for its repaired cells at the placement density, and share the rest by area
+# A band sized for fewer cells pushed the line buffer up the corridor beside u_ref1 and into the channel.
+# The tracker's delay line keeps to a region of its own, so it cannot take the room below u_ref1.
+set pixel_band [snap [expr {$pixel_area / ($strip_usable * $place_density)}] $row_height]
 set axi_band [snap [expr {($free_height - $pixel_band) * $axi_area / ($axi_area + $tracker_area)}] $row_height]
 puts [format "floorplan: west strip %.0f um2 of cells, %.0f%% of its free area" \
   $strip_area [expr {100 * $strip_area / ($free_height * $strip_usable)}]]

@@ -31,10 +31,17 @@ lassign $plan_region(pixel) - pixel_lly - pixel_ury
 lassign $plan_region(channel) channel_llx channel_lly channel_urx channel_ury
 
 # Detector and tracker streams on the west edge, each beside its input stage
+# The pixel pins face the middle of the pixel band. The tracker pins face the foot of the PE array, where
+# the window's delay line meets it, so the camera stream enters the window without crossing the band.
 set pixel_ports [ports_matching {pix_*}]
 set tracker_ports [ports_matching {trk_*}]
-set_io_pin_constraint -pin_names $pixel_ports -region left:[span $pixel_lly $pixel_ury]
-set_io_pin_constraint -pin_names $tracker_ports -region left:[span $tracker_lly $tracker_ury]
+set pixel_centre [expr {($pixel_lly + $pixel_ury) / 2}]
+set array_foot [expr {($tracker_lly + $tracker_ury - $pe_bits * $pe_rows_per_bit * $row_height) / 2}]
+foreach {ports centre} [list $pixel_ports $pixel_centre $tracker_ports $array_foot] {
+  set half [expr {$stream_pin_stretch / 2}]
+  set_io_pin_constraint -pin_names $ports -region left:[span [expr {$centre - $half}] [expr {$centre + $half}]]
+  set_io_pin_constraint -pin_names $ports -group -order
+}
 
 # Stokes stream and mirror shift at the channel's east mouth
 set east_ports [ports_matching {stokes_* mir_*}]

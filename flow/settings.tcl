@@ -69,6 +69,8 @@ set corridor_guide_width 28.8
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 set pin_min_distance 2
+# The pins of each stream stand together in this stretch of the west edge, centred on the stage that takes them
+set stream_pin_stretch 60.0
 
 # Power grid
 # The straps are the block's supply pins, so the drop inside the block is the rails' and the via stacks'.
@@ -103,6 +105,13 @@ set pe_rows_per_bit 1
 # Rows along each long edge of the PE array that global placement keeps at the guide density
 set pe_edge_rows 6
 set pe_corridor_width 28.8
+# The delay line of the tracker's window stands in a region below the PE array, at the slice fill, this far
+# below the array's edge rows
+set window_pattern {^u_tracker\.u_window\.}
+set window_gap 7.56
+# Cell density, in percent, that global placement keeps between the PE array and u_ref0, where the 25-way
+# minimum and the subpixel divider gather
+set minimum_guide_density 60
 set lane_register_pattern {^u_accum\.(?:gen_upper\.)?u_lane_([0-9]+)\.(op_sum_q|op_coef_q|stage1_low_q|stage1_high_q|prod_q)\[([0-9]+)\]}
 set lane_rows_per_bit 1
 set lane_column_width 150.00

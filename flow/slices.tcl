@@ -99,6 +99,31 @@ create_blockage -region [list $array_llx [expr {$array_lly - $band_height}] $arr
 create_blockage -region [list $array_llx $array_ury $array_urx [expr {$array_ury + $band_height}]] \
   -max_density $guide_density
 
+# Thin out the minimum and the divider above the array
+# Their adder and compare trees pack to full density there, and the horizontal tracks over them overflow.
+create_blockage -region [list $band_llx [expr {$array_ury + $band_height}] $band_urx $band_ury] \
+  -max_density $minimum_guide_density
+
+# Hold the window's delay line in a box of its own under the array, across the band
+# Left free, the shift chain took whatever room was left, below u_ref1 too, and pushed the line buffer out
+# of the pixel band.
+set window_cells {}
+foreach inst [[block] getInsts] {
+  if {[regexp $window_pattern [string map {\\ {}} [$inst getName]]] && [$inst getGroup] eq "NULL"} {
+    lappend window_cells $inst
+  }
+}
+set window_ury [row_edge [expr {$array_lly - $band_height - $window_gap}]]
+set window_width [expr {$band_urx - $band_llx}]
+set window_height [expr {ceil([slice_width $window_cells 1 1e9] * $row_height / $window_width / $row_height) * $row_height}]
+set window_lly [expr {$window_ury - $window_height}]
+if {$window_lly < $band_lly} {
+  error [format "slices: the window needs %.2f um below the array, and the band leaves %.2f" $window_height \
+    [expr {$window_ury - $band_lly}]]
+}
+make_slice window [list $band_llx $window_lly $band_urx $window_ury] $window_cells
+puts [format "slices: %d window cells in %.2f %.2f %.2f %.2f" [llength $window_cells] $band_llx $window_lly $band_urx $window_ury]
+
 # Stand each lane's column under the bank pair that feeds it
 # Lane k multiplies bank k (four lanes) or banks k and k + 2 (two), so even lanes sit west and odd lanes east.
 # Two lanes under one pair stand half a column apart.
