@@ -14,6 +14,14 @@ foreach blockage [[block] getBlockages] {
 # Put a buffer on every data port, which sign-off asks of a block's ports
 buffer_ports -inputs -outputs
 
+# Keep the reset ports' buffers
+# Setup repair took the one of axi_rst_n out, which left the port on a gate and its synchronizer's flops.
+foreach port {rst_n axi_rst_n} {
+  foreach iterm [[[[block] findBTerm $port] getNet] getITerms] {
+    set_dont_touch [get_cells [[$iterm getInst] getName]]
+  }
+}
+
 # Repair slew, load and fanout, which builds the buffer tree of scan_en
 estimate_parasitics -placement
 repair_design

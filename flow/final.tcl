@@ -29,7 +29,6 @@ read_corner_parasitics $final_dir/$top_module
 # Read the functional constraints again in their sign-off form, with scan_en held low
 unset -nocomplain env(SCAN_EN_FREE)
 read_constraints
-write_sdc $final_dir/$top_module.sdc
 
 # Report the final timing, limits and areas
 report_corner_timing "final"
