@@ -1,6 +1,7 @@
 # Hand-off views
 
 source [file join [file dirname [info script]] setup.tcl]
+set_thread_count $env(VIEW_THREADS)
 set view $env(VIEW)
 set final_dir $build_dir/final
 set view_dir $build_dir/views/$top_module
