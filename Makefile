@@ -89,16 +89,18 @@ $(FINAL)/$(DESIGN_TOP).gds: $(FINAL)/$(DESIGN_TOP).def scripts/merge_gds.py
 # Every check of sign-off on the finished block
 SIGNOFF_LOG := $(BUILD)/signoff-pda.log
 SIGNOFF_CORES ?= 8
+# Extra options of the sign-off command, such as --record or --release
+SIGNOFF_FLAGS ?=
 
 signoff: final gds views
 	@echo "signoff: running, log in $(SIGNOFF_LOG)"
-	@env -u SCAN_EN_FREE signoff run signoff/pda.toml -j $(SIGNOFF_CORES) >$(SIGNOFF_LOG) 2>&1; status=$$?; tail -3 $(SIGNOFF_LOG); \
+	@env -u SCAN_EN_FREE signoff run signoff/pda.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) >$(SIGNOFF_LOG) 2>&1; status=$$?; tail -3 $(SIGNOFF_LOG); \
 		echo "signoff: the project's own checks on the final layout"; \
 		$(MAKE) --no-print-directory own-checks || status=1; \
 		exit $$status
 
 # The project's own checks on the final layout, which the sign-off command does not make
-OWN_CHECKS := check-floorplan check-slices check-scan check-x check-tm2 report-clocks
+OWN_CHECKS := check-floorplan check-slices check-scan check-x check-tm2 report-clocks read-views
 
 own-checks:
 	@passed=0; failed=0; \
