@@ -17,7 +17,7 @@ export FLOW_HOOKS := $(PNR_HOOKS)
 # with scan_en held, so every sign-off call takes it out again
 export SCAN_EN_FREE := 1
 
-.PHONY: floorplan place cts route final gds views signoff congestion route-usage pictures ci-flow check-floorplan check-floorplan-fails
+.PHONY: floorplan place cts route final gds views signoff congestion route-usage worst-paths pictures ci-flow check-floorplan check-floorplan-fails
 
 # Checksum of the common settings and the named sections of the settings file
 settings_sum = $(shell for section in Design Libraries $(1); do sed -n "/^# $$section/,/^$$/p" flow/settings.tcl; done | \
@@ -128,6 +128,19 @@ route-usage: $(LAYOUT)/cts.odb flow/route_usage.tcl
 	@$(PNR_RUN) flow/route_usage.tcl >$(LAYOUT)/logs/route_usage.log 2>&1 || \
 		{ tail -20 $(LAYOUT)/logs/route_usage.log; exit 1; }
 	@grep -h "^usage: " $(LAYOUT)/logs/route_usage.log
+
+# Five worst setup endpoints at the slow corner and hold endpoints at the fast, in each mode
+WORST_CASES := func:slow:setup func:fast:hold shift:slow:setup shift:fast:hold
+
+worst-paths: $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).slow.spef scripts/worst_paths.tcl
+	@mkdir -p $(LAYOUT)/reports
+	@for case in $(WORST_CASES); do \
+		set -- $$(echo $$case | tr : ' '); \
+		WORST_MODE=$$1 WORST_CORNER=$$2 WORST_CHECK=$$3 WORST_DIR=$(FINAL) \
+			$(OPENROAD) -no_splash -exit scripts/worst_paths.tcl >$(LAYOUT)/logs/worst_$$1_$$3.log 2>&1 || \
+			{ tail -5 $(LAYOUT)/logs/worst_$$1_$$3.log; exit 1; }; \
+		grep -h "^worst: " $(LAYOUT)/logs/worst_$$1_$$3.log; \
+	done | tee $(LAYOUT)/reports/worst_paths.txt
 
 # Pictures of the placed and the routed layout for the documents
 pictures: doc/layout_placed.png doc/layout_routed.png
