@@ -17,6 +17,8 @@ HALF = 1 << 15
 QUARTER = 1 << 14
 COEFFICIENT_MAX = (1 << 17) - 1
 COEFFICIENT_MIN = -(1 << 17)
+COEFFICIENT_FIELD = (1 << 18) - 1
+DENSE_BITS = 5
 FRAME_SUM_MAX = 256 * model.PIXEL_MAX
 
 
@@ -26,6 +28,28 @@ def hex_word(value):
 
 def diagonal(values):
     return [[values[s] if s == k else 0 for k in range(4)] for s in range(4)]
+
+
+# Draw a coefficient with at least DENSE_BITS ones in each 9-bit half of its 18-bit field
+def dense_coefficient(rng, negative):
+    while True:
+        value = rng.randint(0, COEFFICIENT_MAX) + (COEFFICIENT_MIN if negative else 0)
+        field = value & COEFFICIENT_FIELD
+        if bin(field & 0x1FF).count("1") >= DENSE_BITS and bin(field >> 9).count("1") >= DENSE_BITS:
+            return value
+
+
+# Draw two positive and two negative coefficients that together set every bit of the field
+def dense_column(rng):
+    while True:
+        signs = [False, False, True, True]
+        rng.shuffle(signs)
+        column = [dense_coefficient(rng, negative) for negative in signs]
+        covered = 0
+        for value in column:
+            covered |= value & COEFFICIENT_FIELD
+        if covered == COEFFICIENT_FIELD:
+            return column
 
 
 # Demodulation cases
@@ -92,6 +116,12 @@ def demod_cases():
         low = FRAME_SUM_MAX - 4096 if index % 3 == 0 else 0
         sums = [rng.randint(low, FRAME_SUM_MAX) for _ in range(4)]
         cases.append(("random", matrix, sums))
+
+    # Add dense coefficients of both signs, so that a map drives every partial product of the lanes' multipliers
+    columns = [dense_column(rng) for _ in range(4)]
+    matrix = [[columns[k][s] for k in range(4)] for s in range(4)]
+    sums = [rng.randint(FRAME_SUM_MAX // 2, FRAME_SUM_MAX) for _ in range(4)]
+    cases.append(("dense coefficients of both signs", matrix, sums))
 
     return cases
 

@@ -355,6 +355,18 @@ def test_demod_file_as_read():
         assert [model.to_word(value) for value in model.demod_bin(matrix, sums)] == block[20:24]
 
 
+# The testbench's workload takes case 40 for its map
+def test_dense_case():
+    name, matrix, sums = gen_cases.demod_cases()[40]
+    assert name == "dense coefficients of both signs"
+    for k in range(4):
+        fields = [matrix[s][k] & 0x3FFFF for s in range(4)]
+        assert sorted(field >> 17 for field in fields) == [0, 0, 1, 1]
+        for field in fields:
+            assert bin(field & 0x1FF).count("1") >= 5 and bin(field >> 9).count("1") >= 5
+        assert fields[0] | fields[1] | fields[2] | fields[3] == 0x3FFFF
+
+
 def test_tracker_file_as_read():
     words = read_words("tracker_cases.mem")
     count = words[0]

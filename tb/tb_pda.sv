@@ -1411,6 +1411,7 @@ module tb_pda;
   // Matrix and bank sums of a reference case; sums that fit N frames are
   // placed in a few bins, whose words are then checked against the case.
   task automatic case_matrix(int index, output logic signed [17:0] values [16]);
+    if (index >= demod_cases) fail($sformatf("demodulation case %0d is missing", index));
     for (int i = 0; i < 16; i++) values[i] = demod_vectors[1 + index * 24 + i][17:0];
   endtask
 
@@ -1676,7 +1677,9 @@ module tb_pda;
     watchdog_cycles = 10_500_000;
     power_on();
     read_lanes();
-    configure_map(13, 2, 10000);
+    // Take the case of dense coefficients of both signs, so that every partial product of the lanes'
+    // multipliers sees data in the map.
+    configure_map(40, 2, 10000);
     patch_set(5, 4, 34, 33);
     command(CMD_START);
     settle();
