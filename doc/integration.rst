@@ -1,13 +1,19 @@
 Integration notes
 =================
 
-These notes are for the chip integration owner. The ports and registers are
-specified in doc/interface.rst, and the block's structure in doc/plan.rst.
+The PDA is a flat hard macro on IHP SG13G2 with two synchronous clocks, a
+core clock ``clk`` at 87.5 MHz and its divide-by-two ``axi_clk``. In run 012
+its outline is 2,361.12 x 1,481.76 um. It routes its signals on Metal2 to
+Metal5, carries its supply on Metal5 and TopMetal1, and leaves TopMetal2 to
+you. What the block does at its ports and registers is given in the interface
+specification (PDA interface), and how it is built in the design plan (PDA
+design plan).
 
 Views
 -----
 
 ``make signoff`` builds every view from a clean checkout into build/pda/final.
+The views of run 012 are the signed-off ones.
 
 .. list-table::
    :header-rows: 1
@@ -26,68 +32,490 @@ Views
    * - Parasitics
      - pda_top.slow.spef, pda_top.fast.spef, pda_top.nom.spef
    * - Constraints
-     - pda_top.sdc, and constraints/func.sdc and constraints/shift.sdc
+     - pda_top.func.sdc and pda_top.shift.sdc, standalone, one for each mode
+
+The abstract blocks Metal1 to TopMetal1 over the whole outline. Your routes
+may cross the block on TopMetal2 only.
+
+The constraint files need neither this repository nor its sign-off command.
+Each port delay is a number against the clock port: the interface budget
+plus the mean clock arrival at the block's registers for an input, minus it
+for an output. One file holds one number a delay, so its ``-max`` values use
+the slow corner's mean arrival and its ``-min`` values the fast corner's.
+Read a file at the slow corner for setup and at the fast corner for hold. At
+the other pairings shift each delay by the difference of the mean arrivals in
+the clock table below. The files keep the ``axi_clk`` lag window as its source
+latency, the case analysis of their mode, and the reason of each exception as
+a comment.
+
+The timing models' setup and hold arcs include the block's 5% on-chip
+variation, and their clock-to-output arcs do not: derate the block's cell as
+you derate any other, and add no margin of your own to its arcs.
 
 Clocks
 ------
 
-``clk`` runs at 87.5 MHz. ``axi_clk`` must be the divide-by-two of ``clk``
-made in the clock generator, rising with every other rising edge of ``clk``.
-The block accepts ``axi_clk`` 0 to 0.5 ns after ``clk`` at its ports, at
-every corner, and its hold repair assumes that window. Inside the block the
-two trees are balanced to each other, so a chip that keeps the ports within
-the window needs no further balancing. No clock is asynchronous to the other.
-In scan shift both ports run at 40 ns in phase.
+``clk`` runs at 87.5 MHz (11.43 ns). ``axi_clk`` must come from a divider in
+the chip's clock generator that divides ``clk`` by two, so that ``axi_clk``
+rises with every other rising edge of ``clk``. At the ports of the block,
+each rising edge of ``axi_clk`` must follow the rising edge of ``clk`` that
+it belongs to by 0 to 0.5 ns, at every corner and in both modes. Hold repair
+inside the block assumes that window. Neither clock is asynchronous to the
+other, and every path between the two domains is timed in one ``clk`` period.
 
-Resets
-------
+At the chip, define ``axi_clk`` as a clock generated from ``clk`` at the
+output of the divider, with the ``axi_clk`` port of the block in its fan-out:
 
-``rst_n`` and ``axi_rst_n`` are active low, asserted asynchronously and
-released through the block's own synchronizers. Each must stay low for at
-least 8 ``clk`` cycles with both clocks running. Either may be applied alone.
-A core reset refuses AXI commands until STATUS.CORE_READY is high again.
+.. code-block:: tcl
 
-Pins and power
---------------
+   create_generated_clock -name axi_clk -divide_by 2 \
+     -source $clk_source_pin $divider_output_pin
+
+Here ``$clk_source_pin`` is the pin on which you create ``clk`` and
+``$divider_output_pin`` the output of the divider. Create no other clock
+between the divider and the port. Your timer then propagates both clocks
+through your own trees to the ports of the block, where you can read the lag
+at each corner.
+
+The constraints of the block create ``axi_clk`` on its port instead, with a
+source latency of 0 to 0.5 ns that stands for the divider. Inside the block
+no path joins the ``clk`` port to the ``axi_clk`` port, so a generated clock
+there would have no master to trace. The sign-off also refuses a generated
+clock that carries that source latency. When you time the netlist and
+parasitics of the block in the chip, leave out its two clock definitions and
+the source latency, because your generated clock replaces them.
+
+The two trees inside the block are balanced to each other, so a chip that
+keeps the ports within the window needs no further balancing. The insertion
+delays of run 012 are given below. They are measured from the ports with no
+source latency, each corner on its own parasitics, and the means are the
+arrivals that the constraint files hold.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-   * - West
-     - ``pix_*``, ``trk_*``
-   * - East
-     - ``stokes_*``, ``mir_*``
-   * - North, west part
-     - ``s_axi_*``, ``axi_clk``, ``axi_rst_n``
-   * - South, west part
-     - ``clk``, ``rst_n``, ``scan_*``
+   * - Clock, corner
+     - Clock pins
+     - Min / mean / max (ns)
+   * - ``clk``, slow
+     - 5,768
+     - 1.299 / 1.446 / 1.525
+   * - ``clk``, fast
+     - 5,768
+     - 0.529 / 0.594 / 0.629
+   * - ``axi_clk``, slow
+     - 701
+     - 1.580 / 1.613 / 1.648
+   * - ``axi_clk``, fast
+     - 701
+     - 0.646 / 0.657 / 0.671
 
-Signal pins are on Metal3 (north and south edges: Metal4). Signals route on
-Metal2 to Metal5 inside the block. The supply pins VDD and VSS are TopMetal1
-straps running north to south; connect them from TopMetal2, which the block
-leaves free. The drop inside the block is about 1 mV, so the chip's grid may
-take nearly all of the 3% per rail.
+These figures rest on the parasitics that the block hands off. The sign-off
+extracts the layout again for its own checks, and its mean arrivals of
+``clk`` are 0.04 to 0.05 ns later (1.487 ns slow, 0.645 ns fast).
 
-Fill
-----
+Resets
+------
 
-The block has filler cells in every free site but no metal fill, so the
-kit's density rules were not run on it. The chip's fill covers the block's
-area; keep it outside the memories, whose own layout is the kit's.
+``rst_n`` resets the core and ``axi_rst_n`` the AXI slave. What each one
+clears is given in the interface specification (PDA interface, Resets). Both
+are active low, asserted asynchronously and released through a synchronizer
+of their own clock inside the block. The release therefore needs no timing
+relation to either clock at the chip. In functional use each reset port
+reaches only its synchronizer.
+
+Each reset must stay low for at least 8 ``clk`` cycles (4 ``axi_clk``
+cycles), and both clocks must run while it is low. Either reset may be
+applied alone at any time. A core reset refuses configuration writes and
+commands with SLVERR until STATUS.CORE_READY is high again.
+
+At power-up, use this order:
+
+#. Hold both resets low while the clock generator starts, and for at least
+   8 ``clk`` cycles once both clocks run.
+#. Release ``rst_n`` before ``axi_rst_n``, or in the same cycle.
+#. Before the first configuration write, read STATUS until CORE_READY is
+   high.
+
+Only ``rst_n`` clears the configuration registers, so a power-up with
+``axi_rst_n`` alone would leave them unknown. Releasing the core first means
+that the AXI slave starts with the core already leaving reset, which keeps
+the time in which the slave refuses writes short.
 
 Port timing
 -----------
 
 Every output leaves a register, and every input except the three ready
 inputs lands in a register near its pin. The budgets of the interface
-specification count from the mean clock arrival at the block's registers.
+specification count from the mean clock arrival at the registers of the
+block.
+
+Pins
+----
+
+The table below is read from the final layout of run 012. Positions are pin
+centres in um from the south-west corner of the outline, measured along the
+edge: x on the north and south edges, y on the west and east edges. Every
+signal pin is 0.20 um wide and 0.72 um deep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``pix_valid``
+     - West
+     - Metal3
+     - 177.24
+   * - ``pix_state[1:0]``
+     - West
+     - Metal3
+     - 175.56 to 176.40
+   * - ``pix_sof``
+     - West
+     - Metal3
+     - 174.72
+   * - ``pix_data[11:0]``
+     - West
+     - Metal3
+     - 163.80 to 173.04
+   * - ``pix_ready``
+     - West
+     - Metal3
+     - 173.88
+   * - ``trk_data[11:0]``
+     - West
+     - Metal3
+     - 750.96 to 760.20
+   * - ``trk_eol``
+     - West
+     - Metal3
+     - 761.04
+   * - ``trk_valid``
+     - West
+     - Metal3
+     - 762.72
+   * - ``trk_sof``
+     - West
+     - Metal3
+     - 761.88
+   * - ``stokes_data[31:0]``
+     - East
+     - Metal3
+     - 650.16 to 831.60
+   * - ``stokes_last``
+     - East
+     - Metal3
+     - 816.48
+   * - ``stokes_ready``
+     - East
+     - Metal3
+     - 819.84
+   * - ``stokes_valid``
+     - East
+     - Metal3
+     - 820.68
+   * - ``mir_valid``
+     - East
+     - Metal3
+     - 808.08
+   * - ``mir_x[6:0]``
+     - East
+     - Metal3
+     - 805.56 to 814.80
+   * - ``mir_y[6:0]``
+     - East
+     - Metal3
+     - 803.04 to 813.96
+   * - ``axi_clk``
+     - North
+     - Metal4
+     - 483.84
+   * - ``axi_rst_n``
+     - North
+     - Metal4
+     - 608.64
+   * - ``s_axi_awaddr[7:0]``
+     - North
+     - Metal4
+     - 514.56 to 524.16, bits 1:0 at 694.08 to 695.04
+   * - ``s_axi_awvalid``
+     - North
+     - Metal4
+     - 474.24
+   * - ``s_axi_awready``
+     - North
+     - Metal4
+     - 520.32
+   * - ``s_axi_wdata[31:0]``
+     - North
+     - Metal4
+     - 484.80 to 548.16, bits 31:29 at 12.48 to 14.40,
+       bits 28:26 at 691.20 to 693.12
+   * - ``s_axi_wstrb[3:0]``
+     - North
+     - Metal4
+     - 8.64 to 11.52
+   * - ``s_axi_wvalid``
+     - North
+     - Metal4
+     - 470.40
+   * - ``s_axi_wready``
+     - North
+     - Metal4
+     - 493.44
+   * - ``s_axi_bresp[1:0]``
+     - North
+     - Metal4
+     - 490.56 to 502.08
+   * - ``s_axi_bvalid``
+     - North
+     - Metal4
+     - 494.40
+   * - ``s_axi_bready``
+     - North
+     - Metal4
+     - 491.52
+   * - ``s_axi_araddr[7:0]``
+     - North
+     - Metal4
+     - 587.52 to 597.12, bits 1:0 at 706.56 to 707.52
+   * - ``s_axi_arvalid``
+     - North
+     - Metal4
+     - 566.40
+   * - ``s_axi_arready``
+     - North
+     - Metal4
+     - 589.44
+   * - ``s_axi_rdata[31:0]``
+     - North
+     - Metal4
+     - 495.36 to 630.72
+   * - ``s_axi_rresp[1:0]``
+     - North
+     - Metal4
+     - 525.12 to 530.88
+   * - ``s_axi_rvalid``
+     - North
+     - Metal4
+     - 604.80
+   * - ``s_axi_rready``
+     - North
+     - Metal4
+     - 596.16
+   * - ``clk``
+     - South
+     - Metal4
+     - 707.52
+   * - ``rst_n``
+     - South
+     - Metal4
+     - 611.52
+   * - ``scan_en``
+     - South
+     - Metal4
+     - 402.24
+   * - ``scan_mode``
+     - South
+     - Metal4
+     - 610.56
+   * - ``scan_in[7:0]``
+     - South
+     - Metal4
+     - bits 5:0 at 7.68 to 12.48, bits 7:6 at 704.64 to 705.60
+   * - ``scan_out[7:0]``
+     - South
+     - Metal4
+     - 632.64 to 643.20
+
+The inputs that the block never reads (the byte strobes,
+``s_axi_wdata[31:26]`` and bits 1:0 of both addresses) are placed at the two
+ends of the north edge's AXI stretch, away from the pins that it reads.
+``scan_in[5:0]`` lies at the west end of the south edge and ``scan_in[7:6]``
+beside ``clk``.
+
+Supply
+------
+
+The supply pins ``VDD`` and ``VSS`` are TopMetal1 straps, 2.20 um wide,
+running north to south. Join them from TopMetal2, which the block leaves
+free, with vias on every strap. The array supply of the memories is joined
+to ``VDD`` inside the block, so there is one supply pair. The straps of
+run 012, as the abstract gives them, are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Net
+     - Straps (x of the centre line, um)
+   * - ``VDD``
+     - 13 full-height straps from x = 53.04 to 2,230.32 at a pitch of
+       181.44, each from y = 7.34 to 1,474.42. One more at x = 2,306.54 in
+       two pieces, from y = 7.34 to 639.45 and from y = 842.31 to 1,474.42.
+       Two short pieces at x = 658.10, from y = 282.87 to 412.65 and from
+       y = 1,137.15 to 1,266.93.
+   * - ``VSS``
+     - 13 full-height straps from x = 143.76 to 2,321.04 at a pitch of
+       181.44, from y = 7.34 to 1,474.42. The four westernmost and the
+       easternmost reach from y = 6.93 to 1,474.83.
+
+On the workload of the testbench, run 012 gives 24.99 mW at the typical
+corner (1.2 V, 25 C). That is an average current of 20.8 mA in each rail,
+entering on ``VDD`` and leaving on ``VSS``.
+
+The static IR-drop limit is 3% of 1.2 V (36 mV) on each rail for the block
+and the chip together, because the drop in the chip's grid adds to the drop
+inside the block. The analysis of the block holds its TopMetal1 pins at
+the supply voltage. The drop from your supply down to the straps counts in
+your share, including TopVia2 and the current's run along each strap. The
+sign-off takes every shape of the pins as a source, so connect every strap
+and piece listed above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop inside the block, run 012
+     - Left to the chip
+   * - ``VDD``
+     - 0.287% (3.44 mV)
+     - 2.713% (32.56 mV)
+   * - ``VSS``
+     - 0.338% (4.06 mV)
+     - 2.662% (31.94 mV)
+
+Memories
+--------
+
+The block holds four RM_IHPSG13_1P_2048x64_c2_bm_bist macros (the banks) and
+two RM_IHPSG13_1P_256x48_c2_bm_bist macros (the tracker references). Their
+test and timing pins are tied inside the wrappers, so the memories cannot be
+reached from the chip except through the block's function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Memory pins
+     - Connection
+   * - ``A_DLY``
+     - Tied to 1, the setting that the kit's datasheet recommends
+   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+       ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - Tied to 0, so the BIST port is never selected
+   * - ``A_MEN``
+     - The wrapper's enable, forced low while ``scan_en`` is high
+   * - ``A_REN``
+     - The inverse of ``A_WEN``
+   * - ``A_BM``
+     - Banks: bits 47:0 tied to 1, bits 63:48 tied to 0 (``A_DIN[63:48]``
+       also tied to 0). References: all 48 bits tied to 1.
+
+Each memory is disabled while ``scan_en`` is high, so scan shift leaves its
+contents as they were. The chains do not pass through the memories, and no
+test at the ports reaches the bit cells except through the reads and writes
+of the function.
+
+Metal fill
+----------
+
+No metal fill is drawn inside the outline. The layout of run 012 holds
+filler cells in every free site, and neither its GDS nor the layouts of the
+memories contain fill or fill-exclusion shapes. Fill on Metal1 to Metal5 and
+TopMetal1 inside the outline is yours to draw, to the density rules of the
+kit, and it must keep the spacing rules of the kit to every shape of the
+block. TopMetal2 over the block is entirely yours.
+
+The parasitics and Liberty views of the block leave fill out. The extra
+capacitance of your fill must fit in the timing margin of the block. In
+run 012 that is a setup slack of +1.254 ns at the slow corner in functional
+mode, and a hold slack of +0.125 ns at the fast corner. To confirm it,
+extract the block with your fill in place and time it again from the netlist
+and the functional constraints.
 
 Scan
 ----
 
-Eight chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 on ``clk``
-and chain 7 on ``axi_clk``. Hold ``scan_en`` and ``scan_mode`` low in
-functional use. With ``scan_mode`` high the reset ports reach the flops
-directly.
+Every flip-flop is a scan flip-flop, on one of eight chains. Chain i runs
+from ``scan_in[i]`` to ``scan_out[i]``. No chain mixes clocks, and none
+inverts its data. The lengths below are those that ``make check-scan`` traced
+on the final layout of run 012, and the stitching log of the same run gives
+the same numbers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+   * - 0 to 5
+     - ``clk``
+     - 824 each
+   * - 6
+     - ``clk``
+     - 818
+   * - 7
+     - ``axi_clk``
+     - 701
+
+The 6,463 flip-flops of run 012 lie on the chains, and the longest chain
+takes 824 shift cycles (32.96 us at 40 ns) to load.
+
+For shift, drive both clock ports at 40 ns (25 MHz), in phase, with
+``axi_clk`` in the same 0 to 0.5 ns window after ``clk`` as in functional
+use. Hold ``scan_mode``, ``scan_en`` and both resets high. Each scan input
+and output is timed against the clock of its chain, and 50% of the period
+(20 ns in shift) is left to the chip. In run 012 the shift mode has a setup
+slack of +12.173 ns at the slow corner and a hold slack of +0.125 ns at the
+fast corner.
+
+In functional use hold ``scan_en`` and ``scan_mode`` low. The scan ports are
+timed in that mode too, at 50% of their clock's period, but the scan outputs
+carry the ends of the chains and have no function. With ``scan_mode`` high
+the reset ports drive the flip-flops' resets directly, and the clock gates
+pass the clock while ``scan_en`` is high.
+
+The sign-off holds ``scan_en`` and ``scan_mode`` constant in each mode, so
+no path from either port is timed. Change them while both clocks are
+stopped, or time the ``scan_en`` tree in your own test setup.
+
+What was not checked
+--------------------
+
+Run 012 passed the whole sign-off, but it did not cover the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Status
+   * - The kit's extra DRC rules
+     - Not in run 012, because the sign-off leaves them out for blocks of
+       more than 10,000 cells. Run 010 ran the main and extra rules together
+       (862 rules) once on the same final layout and found no marker.
+   * - The kit's density rules
+     - Not run, because no metal fill is drawn. Your fill must meet them.
+   * - Timing with metal fill
+     - The parasitics of the block leave fill out (see Metal fill).
+   * - The kit's stricter antenna deck, meant for abstracts without antenna
+       figures
+     - Not run. The antenna check read the figures in the memories' LEF.
+   * - The insides of the memories
+     - Taken as the kit's black boxes. Their timing rests on the kit's
+       Liberty views as given.
+   * - Dynamic IR drop and glitch power
+     - Not analysed. The IR drop is static, from the average power of the
+       workload.
+   * - Transitions of ``scan_en`` and ``scan_mode``, and capture cycles
+     - No constraint mode times them.
+   * - Testbench cases outside the sign-off's list
+     - Backpressure on the Stokes stream, a deferred matrix used by the next
+       map and the detector schedule after faults run only in the longer
+       testbench runs. Three mutants survive, and none of them changes a
+       value at the ports.

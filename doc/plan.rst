@@ -63,9 +63,12 @@ Clocks and resets
 
 ``axi_clk`` is the divide-by-two of ``clk`` made outside the block, so every
 path between the domains is an ordinary timed path of one ``clk`` period. The
-constraints define ``axi_clk`` as a clock generated from ``clk`` and give it a
-source latency of 0 to 0.5 ns, the lag that the clock generator's divider
-allows at the ports. Hold is repaired against that window.
+constraints create ``axi_clk`` on its own port with twice the period, in
+phase with ``clk``, and give it a source latency of 0 to 0.5 ns, the lag that
+the clock generator's divider allows at the ports. A generated clock is not
+used, because no path inside the block joins the two ports and the sign-off
+refuses a generated clock with that source latency; the timing is the same.
+Hold is repaired against that window.
 
 ``rst_n`` is synchronized to ``clk`` (``rst_core_n``) and ``axi_rst_n`` to
 ``axi_clk`` (``rst_axi_n``). The configuration registers in ``axi_regs`` are
@@ -426,9 +429,10 @@ could not repair the channels with them, and Metal5 runs parallel to the
 rails, so in the rows it would carry no rail current. The rails reach
 TopMetal1 through stacked vias instead.
 
-The block takes about 75 mA. The drop inside the block is that of the rails
-and via stacks, about 1 mV, so nearly all of the 3% per rail is left to the
-chip's grid, which must add its own drop to this block's.
+The block takes about 21 mA on the workload. The drop inside the block is
+that of the rails and via stacks, about 2.3 mV (0.19%), so nearly all of the
+3% per rail is left to the chip's grid, which must add its own drop to this
+block's (Integration notes, Supply).
 
 Timing across the hierarchy
 ---------------------------

@@ -74,7 +74,7 @@ set stream_pin_stretch 60.0
 
 # Power grid
 # The straps are the block's supply pins, so the drop inside the block is the rails' and the via stacks'.
-# At this pitch that is about 1 mV at 75 mA, leaving nearly all of the 3% to the chip's grid.
+# At this pitch that is about 2.3 mV at 21 mA, leaving nearly all of the 3% to the chip's grid.
 set supply_pin_layer TopMetal1
 set rail_width 0.44
 set strap_m5_width 1.84
