@@ -90,3 +90,48 @@ Slack is at the slow corner for setup and at the fast corner for hold, with
      - 0
      - 29,853
      - 705,243
+   * - 008-lane-product-equivalence
+     - sign-off of a26e361 (rtl proved, mutants and a port buffer failed)
+     - 1.247
+     - 0
+     - 0.115
+     - 0
+     - 0
+     - 30,844
+     - 717,240
+   * - 009-routing-headroom
+     - global route, six attempts
+     - 1.253
+     - 0
+     - 0.115
+     - 1, then 0
+     - 
+     - 30,844
+     - 714,050
+   * - 010-extra-drc-rules
+     - DRC with the kit's extra rules
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - 011-hand-off-views
+     - views read back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 012-release-1.0
+     - whole sign-off from a clean checkout, PASS, and --release
+     - 1.254
+     - 0
+     - 0.125
+     - 1, then 0
+     - 0
+     - 30,844
+     - 714,050
