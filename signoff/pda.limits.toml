@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Size for the size check: twice the estimate of 31,000 cells
-cells = 62000
+# Planned size: the specification's estimate of about 31,000 cells (synthesis may reach 1.5 times it)
+cells = 31000
 
 [limits]
 ir_drop_pct = 3.0

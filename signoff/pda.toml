@@ -5,10 +5,6 @@ patience = 3
 # axi_clk is the divide-by-two of clk, made outside the block in phase with it
 related_clocks = [["clk", "axi_clk"]]
 
-[limits]
-# Hold synthesis to 1.5 times the planned 31,000 cells
-size_ratio = 0.75
-
 [files]
 synth = "build/pda/synth/pda_top.v"
 def = "build/pda/final/pda_top.def"
