@@ -10,9 +10,10 @@ BUILD ?= build
 SYNTH_DIR ?= $(BUILD)/pda/synth
 NETLIST ?= $(SYNTH_DIR)/pda_top.v
 
-# Design files
-DESIGN_TOP := $(shell jq -r .top design.json)
-RTL_FILES := $(shell jq -r '.files[]' design.json)
+# Design files, from the design description of the release or of an ECO
+DESIGN_JSON ?= design.json
+DESIGN_TOP := $(shell jq -r .top $(DESIGN_JSON))
+RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SDC_FILES := $(FUNC_SDC) constraints/common.sdc /opt/signoff/sdc.tcl
@@ -38,19 +39,22 @@ endef
 stamp_always:
 
 $(SYNTH_DIR)/synth.sha256: stamp_always
-	$(call renew_stamp,$(RTL_FILES) design.json $(SDC_FILES) tools/synth.tcl tools/tools.mk $(SLOW_LIBS),LANES=$(LANES) $(shell $(SYNTH) --version))
+	$(call renew_stamp,$(RTL_FILES) $(DESIGN_JSON) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(SLOW_LIBS),LANES=$(LANES) $(shell $(SYNTH) --version))
 
 # Synthesis always reads the functional constraints in their sign-off form, whatever the layout asks of them.
+# $(1) folder, $(2) RTL files
+synth_run = env -u SCAN_EN_FREE $(SYNTH) tools/synth.tcl $(1) $(LANES) $(FUNC_SDC) $(2)
+
 $(SYNTH_DIR)/$(DESIGN_TOP).v: $(SYNTH_DIR)/synth.sha256
 	@echo "synth: $(DESIGN_TOP) with LANES=$(LANES), log in $(SYNTH_DIR)/synth.log"
-	@env -u SCAN_EN_FREE $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(LANES) $(FUNC_SDC) $(RTL_FILES) >$(SYNTH_DIR)/synth.log 2>&1 || \
+	@$(call synth_run,$(SYNTH_DIR),$(RTL_FILES)) >$(SYNTH_DIR)/synth.log 2>&1 || \
 		{ tail -20 $(SYNTH_DIR)/synth.log; echo "synth: failed"; exit 1; }
 	@grep -h "\\[FLOW-04[06]\\]" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/units.txt
 
 # Reference for the equivalence check
 $(SYNTH_DIR)/ref.sha256: stamp_always
-	$(call renew_stamp,$(RTL_FILES) design.json tools/tools.mk $(SLOW_LIBS),LANES=$(LANES) $(shell $(SYNTH) --version))
+	$(call renew_stamp,$(RTL_FILES) $(DESIGN_JSON) tools/tools.mk $(SLOW_LIBS),LANES=$(LANES) $(shell $(SYNTH) --version))
 
 $(SYNTH_DIR)/ref/$(DESIGN_TOP).v: $(SYNTH_DIR)/ref.sha256
 	@mkdir -p $(@D)
