@@ -16,3 +16,8 @@ proc hook_before_clock_tree {} {
 proc options_clock_tree_synthesis {} {
   return [list -max_skew $::clock_skew_limit]
 }
+
+# Pad only the hold ends that miss the margin, so that an ECO leaves the others as they were signed off
+proc options_repair_timing_hold {} {
+  return [list -hold_missed_only]
+}
