@@ -39,6 +39,8 @@ $(LAYOUT)/$(1).odb: $(LAYOUT)/$(1).sha256
 endef
 
 # Stages, the files each one reads and its sections of the settings
+# In an ECO's folder the ECO stage makes route.odb, and only the stages after it run there.
+ifndef ECO_FOLDER
 $(eval $(call layout_stage,floorplan,$(NETLIST),Floorplan Global))
 $(LAYOUT)/floorplan_regions.tcl: $(LAYOUT)/floorplan.odb ;
 $(eval $(call layout_stage,pins,$(LAYOUT)/floorplan.odb $(LAYOUT)/floorplan_regions.tcl,Pins Bit))
@@ -50,6 +52,7 @@ $(eval $(call layout_stage,stitch,$(LAYOUT)/global.odb,Scan))
 $(eval $(call layout_stage,detail,$(LAYOUT)/stitch.odb,Detailed))
 $(eval $(call layout_stage,cts,$(LAYOUT)/detail.odb,Clock))
 $(eval $(call layout_stage,route,$(LAYOUT)/cts.odb,Clock Routing))
+endif
 $(eval $(call layout_stage,fill,$(LAYOUT)/route.odb,Fill))
 $(eval $(call layout_stage,final,$(LAYOUT)/fill.odb,Fill))
 $(LAYOUT)/stitch.def: $(LAYOUT)/stitch.odb ;
@@ -92,11 +95,13 @@ SIGNOFF_CORES ?= 8
 # Extra options of the sign-off command, such as --record or --release
 SIGNOFF_FLAGS ?=
 
+# Release 1.0 first, then the ECO of release 1.1 on its routed database
 signoff: final gds views
 	@echo "signoff: running, log in $(SIGNOFF_LOG)"
 	@env -u SCAN_EN_FREE signoff run signoff/pda.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) >$(SIGNOFF_LOG) 2>&1; status=$$?; tail -3 $(SIGNOFF_LOG); \
 		echo "signoff: the project's own checks on the final layout"; \
 		$(MAKE) --no-print-directory own-checks || status=1; \
+		$(MAKE) --no-print-directory eco-signoff || status=1; \
 		exit $$status
 
 # The project's own checks on the final layout, which the sign-off command does not make
@@ -192,3 +197,4 @@ include mk/views.mk
 include mk/checks.mk
 include mk/bench.mk
 include mk/ci.mk
+include mk/eco.mk

@@ -130,3 +130,71 @@ Second review
      - Commands are one-cycle levels acted on at their rising edge; edges are
        ignored while the receiving synchronizers refill after a reset.
      - ``reset_core``, ``reset_axi``, ``reset_sweep``
+
+Review of the release 1.1 ECO
+-----------------------------
+
+The plan for the error responses of release 1.1, made as a functional ECO on
+release 1.0's routed database, was reviewed in the same way, with failures
+looked for at limits, errors and mode changes. The new response rules
+themselves held under either reset, back-to-back and simultaneous requests
+and the first access after a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 35 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A read of ``CMD`` gets SLVERR, because release 1.0's read decode has
+       no ``CMD`` item and 0x04 falls into the default arm with the
+       unmapped offsets.
+     - serious
+     - ``CMD`` gets its own read item, which returns 0 with OKAY. The
+       default arm means an unmapped offset alone.
+     - ``axi_errors``: every word offset, each unmapped group, and accesses
+       in the first cycle after each reset
+   * - E2
+     - Release 1.0's final database has a filler in every free site, so new
+       cells need fillers removed, and the frozen placement check fails.
+     - serious
+     - The ECO starts from release 1.0's routed database before fill and
+       fills after its last route.
+     - The ECO's frozen check: cells moved 0, removed 0 (runs/013)
+   * - E3
+     - The new ``s_axi_rresp[1]`` flop is a new sink of the ``axi_clk`` tree,
+       and on an arbitrary leaf its insertion delay differs from the other
+       AXI port registers.
+     - serious
+     - The flop joins a leaf net of ``axi_clk`` that clocks registers alone,
+       and the frozen table names it as the tree's one new sink. Slew and
+       port skew are measured again. Every leaf of the response registers
+       already carries Liberty's limit of eight loads, so the nearest leaf
+       with room is taken.
+     - Frozen clock tree with one exception, port skew and clock slew of the
+       ECO's sign-off, ``make report-clocks`` on its layout (runs/013)
+   * - E4
+     - A configuration copied from release 1.0's names release 1.0's design,
+       so ``rtl`` fails on the new response bits and release 1.0's bench
+       fails on the ECO's netlist.
+     - serious
+     - The ECO's configuration has its own design description, naming the
+       patched RTL, model and tests, which the build applies before
+       sign-off. The constant-output entry narrows to ``s_axi_rresp[0]``.
+     - ``rtl`` and ``equiv`` of the ECO proving every point; the patched
+       bench, coverage and mutants in its sign-off and in CI
+   * - E5
+     - Hold repaired after the incremental route splits routed nets and
+       leaves the new buffers unrouted, which opens nets at LVS and
+       extraction, and the slice check then reads a database that is not
+       the final one.
+     - serious
+     - Hold is repaired on the placed edit before the incremental route,
+       checked again on extracted wires, and any further repair is routed
+       again. Fill, the slice check and sign-off follow the last route.
+     - The ECO's routing and LVS checks, hold in both modes at the fast
+       corner, and ``make check-slices`` on its final layout (runs/013)

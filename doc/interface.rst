@@ -442,15 +442,49 @@ reference captured at the new location has been swapped in.
 AXI4-Lite slave
 ---------------
 
+*Changed in release 1.1:* accesses that address no register, and writes to
+read-only registers, are answered with SLVERR. Release 1.0 answers them with
+OKAY, and its ``s_axi_rresp`` is always OKAY.
+
 The slave has one write and one read in progress at a time, and accepts a
 write when both its address and its data have arrived. Byte strobes are
 ignored: every write writes the whole register. Addresses are word addresses;
-the two lowest address bits are ignored. A read of an unmapped address
-returns 0 with OKAY, and a write to it or to a read-only register is ignored
-with OKAY.
+the two lowest address bits are ignored. Every response is either OKAY (0) or
+SLVERR (2), so bit 0 of ``s_axi_bresp`` and of ``s_axi_rresp`` is always 0.
 
-A response is SLVERR (2) when a write is refused. Refused writes change
-nothing. The cases are given in the register table.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - Access
+     - Response
+     - Effect
+   * - Read of a register in the register map
+     - OKAY
+     - The register's value. ``CMD`` reads 0.
+   * - Read of an unmapped offset (0x1C, 0x30 to 0x3C, 0x80 to 0xFC)
+     - SLVERR
+     - Read data 0.
+   * - Write to ``CMD``, ``ERROR`` or a configuration register
+     - OKAY
+     - The write takes effect.
+   * - The same write when it is refused (see below)
+     - SLVERR
+     - Nothing changes.
+   * - Write to a read-only register (``ID``, ``STATUS``, ``FRAMES``,
+       ``DISCARDS``, ``MAPS``, ``TRK_RESULT``)
+     - SLVERR
+     - Nothing changes.
+   * - Write to an unmapped offset
+     - SLVERR
+     - Nothing changes.
+
+A write to a read-only register or an unmapped offset gets SLVERR whatever
+the state of the core, in reset or not. The read and write channels are
+independent: a read and a write in the same cycle each get the response of
+its own row, and back-to-back accesses of any mix of offsets get one
+response each, in order. A response stays on the port, unchanged, until
+``s_axi_bready`` or ``s_axi_rready`` takes it.
 
 Register map
 ~~~~~~~~~~~~
@@ -473,7 +507,7 @@ Register map
      - ``CMD``
      - WO
      -
-     - Bit 0 APPLY, bit 1 SWAP, bit 2 START. Reads 0.
+     - Bit 0 APPLY, bit 1 SWAP, bit 2 START. Reads 0 with OKAY.
    * - 0x08
      - ``STATUS``
      - RO
@@ -631,10 +665,13 @@ cycles), so that the other domain's synchronizers see it.
        in flight when it asserts is lost. For 3 cycles after release the core
        ignores commands and reports CORE_READY low, until its synchronizers
        have refilled. The bank contents are not cleared, since the first
-       frame of each state writes without reading.
+       frame of each state writes without reading. The AXI slave and its
+       response registers are not reset by ``rst_n``: reads are answered
+       while it is low, and writes get the responses of the AXI section.
    * - ``axi_rst_n``
-     - Clears the AXI slave: the transaction in progress and its response,
-       and the command path. ``s_axi_awready``, ``s_axi_wready``,
+     - Clears the AXI slave: the transaction in progress and its response
+       (``s_axi_bresp`` and ``s_axi_rresp`` return to OKAY), and the command
+       path. ``s_axi_awready``, ``s_axi_wready``,
        ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
        while it is low. It changes nothing in the core and no configuration
        register, and it produces no command.

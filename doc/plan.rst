@@ -439,3 +439,58 @@ Timing across the hierarchy
 
 The block is one flat level, so there is no flat timing across a hierarchy
 to run: sign-off times the whole block at once.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes the AXI slave's responses (PDA interface, AXI4-Lite
+slave). It is made as a functional ECO on release 1.0's routed database,
+which stays buildable from this repository and keeps its sign-off. The RTL,
+testbench, model and cases of release 1.1 are a patch (eco/release_1_1.patch)
+that ``make eco-src`` applies to a copy under the build folder. The
+committed files stay those of release 1.0 until a later release folds the
+patch in.
+
+The RTL change is small. The write decode gains ``is_writable``, so that a
+write to an unmapped offset or a read-only register is answered with SLVERR.
+The read decode gains a ``CMD`` item and a flag for its default arm, and the
+flag is registered into ``read_error``, which drives bit 1 of
+``s_axi_rresp``. Bit 0 stays tied to 0.
+
+``make eco`` runs the ECO stage (flow/eco.tcl) on release 1.0's database
+before fill:
+
+1. Synthesis of the patched RTL gives the reference netlist.
+2. The registers and ports that the edit changes are named in
+   eco/release_1_1.tcl. A new synthesis maps unchanged logic differently,
+   so the stage does not infer them. Sign-off's equivalence check proves
+   that nothing else changed.
+3. The reference's fan-in cone of each changed register and port is copied
+   into the database down to registers, memories and ports, whose names
+   both netlists share. A cone's gate is not copied where the database
+   already holds the same structure, compared through buffers, delay cells
+   and inverter pairs.
+4. The new flop is a scan flop. Its clock, reset and scan enable join the
+   nearest net of their trees with room under Liberty's fanout limit of
+   eight, the clock a leaf that drives registers alone. It is stitched into
+   the ``axi_clk`` chain behind the nearest register of that chain.
+5. The new cells are legalized in free sites near their neighbours while
+   every other cell is locked.
+6. Limits and hold are repaired on the placed edit, confined to the nets and
+   cells of the edit. The layout's constraints leave ``scan_en`` free, so
+   this covers the functional and the shift paths.
+7. Nets whose pins changed lose their wires and are routed again
+   incrementally. Hold is checked on extracted wires, and any further repair
+   is routed again, for up to three rounds.
+8. The stage refuses a moved or removed cell, saves the database, and the
+   usual fill, final and view stages follow in the ECO's own folder.
+
+Every leaf of the response registers' clock already drives eight
+registers, so the new flop takes the nearest ``axi_clk`` leaf with room,
+which clocks status registers of the slave. Its insertion delay lies within
+the spread of the ``axi_clk`` registers, and the port skew is measured again
+by sign-off.
+
+The old logic of ``s_axi_bresp[1]``'s next state is left in place without
+a load, since the ECO removes no placed cell. The next ECO reuses the stage
+with a definition file and a patch of its own.

@@ -164,6 +164,21 @@ set antenna_margin 20
 # Fill
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 
+# ECO
+# The reference netlist is compared with the database through buffers and delay cells, up to the registers,
+# clock gates and memories, whose names both share. Clock pins are the tree's, and stay as they are.
+set eco_buffer_masters {sg13g2_buf_* sg13g2_dlygate4sd*}
+# Pairs of these inverters count as wire too.
+set eco_inverter_masters {sg13g2_inv_*}
+set eco_boundary_masters {sg13g2_*df* sg13g2_dlh* sg13g2_dll* sg13g2_slgcp_* RM_IHPSG13_*}
+set eco_register_masters {sg13g2_df*}
+set eco_register_sinks {sg13g2_*df*}
+set eco_clock_pins {CLK A_CLK}
+# Liberty's default fanout limit, which every leaf of the clock trees already reaches
+set eco_fanout_limit 8
+# Rounds of hold repair and routing after the first route of an edit
+set eco_repair_rounds 3
+
 # Checks
 # A placed layout lacks the clock tree and the repairs that the outline allows for, so its tolerance is wide.
 set utilization_tolerance 0.02

@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-CHECKS := $(BUILD)/checks
+CHECKS := $(LAYOUT)/checks
 CHECK_THREADS := 3
 SIM_SEED ?= 1
 PYTHON_EXE ?= python3

@@ -1,0 +1,93 @@
+{
+  "top": "pda_top",
+  "files": [
+    "build/pda_eco1/src/rtl/clock_gate.sv",
+    "build/pda_eco1/src/rtl/reset_sync.sv",
+    "build/pda_eco1/src/rtl/sync2.sv",
+    "build/pda_eco1/src/rtl/bank_sram.sv",
+    "build/pda_eco1/src/rtl/ref_sram.sv",
+    "build/pda_eco1/src/rtl/core_ctrl.sv",
+    "build/pda_eco1/src/rtl/axi_regs.sv",
+    "build/pda_eco1/src/rtl/acc_ctrl.sv",
+    "build/pda_eco1/src/rtl/bank_capture.sv",
+    "build/pda_eco1/src/rtl/bank_rmw.sv",
+    "build/pda_eco1/src/rtl/bin_accum.sv",
+    "build/pda_eco1/src/rtl/demod_ctrl.sv",
+    "build/pda_eco1/src/rtl/demod_lane.sv",
+    "build/pda_eco1/src/rtl/demod_sum.sv",
+    "build/pda_eco1/src/rtl/pix_in.sv",
+    "build/pda_eco1/src/rtl/accum.sv",
+    "build/pda_eco1/src/rtl/trk_in.sv",
+    "build/pda_eco1/src/rtl/trk_min.sv",
+    "build/pda_eco1/src/rtl/trk_pe.sv",
+    "build/pda_eco1/src/rtl/trk_ref.sv",
+    "build/pda_eco1/src/rtl/trk_subpix.sv",
+    "build/pda_eco1/src/rtl/trk_window.sv",
+    "build/pda_eco1/src/rtl/tracker.sv",
+    "build/pda_eco1/src/rtl/pda_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 11.43,
+      "target_ns": 11.43
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 22.86,
+      "target_ns": 22.86
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tb_pda",
+    "files": [
+      "build/pda_eco1/src/tb/tb_pda.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/pda_eco1/src/tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=axi +seed=2",
+      "+test=reset_core +seed=1",
+      "+test=reset_axi +seed=2",
+      "+test=reset_both +seed=3",
+      "+test=reset_sweep +seed=5",
+      "+test=tracker +seed=4",
+      "+test=frame_errors +seed=6",
+      "+test=axi_errors +seed=9"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/pda_eco1/src/model/pda_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
