@@ -61,15 +61,15 @@
       "build/pda_eco1/src/tests/cases"
     ],
     "plusargs": [
-      "+test=workload",
-      "+test=axi +seed=2",
-      "+test=reset_core +seed=1",
-      "+test=reset_axi +seed=2",
-      "+test=reset_both +seed=3",
-      "+test=reset_sweep +seed=5",
-      "+test=tracker +seed=4",
-      "+test=frame_errors +seed=6",
-      "+test=axi_errors +seed=9"
+      "+test=workload +cases=build/pda_eco1/src/tests/cases",
+      "+test=axi +seed=2 +cases=build/pda_eco1/src/tests/cases",
+      "+test=reset_core +seed=1 +cases=build/pda_eco1/src/tests/cases",
+      "+test=reset_axi +seed=2 +cases=build/pda_eco1/src/tests/cases",
+      "+test=reset_both +seed=3 +cases=build/pda_eco1/src/tests/cases",
+      "+test=reset_sweep +seed=5 +cases=build/pda_eco1/src/tests/cases",
+      "+test=tracker +seed=4 +cases=build/pda_eco1/src/tests/cases",
+      "+test=frame_errors +seed=6 +cases=build/pda_eco1/src/tests/cases",
+      "+test=axi_errors +seed=9 +cases=build/pda_eco1/src/tests/cases"
     ]
   },
   "spec": "doc/interface.rst",
