@@ -137,11 +137,12 @@ route-usage: $(LAYOUT)/cts.odb flow/route_usage.tcl
 # Five worst setup endpoints at the slow corner and hold endpoints at the fast, in each mode
 WORST_CASES := func:slow:setup func:fast:hold shift:slow:setup shift:fast:hold
 
+# WORST_TO="PATTERN ..." takes the endpoints, pins or ports, that the patterns name instead.
 worst-paths: $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).slow.spef scripts/worst_paths.tcl
 	@mkdir -p $(LAYOUT)/reports
 	@for case in $(WORST_CASES); do \
 		set -- $$(echo $$case | tr : ' '); \
-		WORST_MODE=$$1 WORST_CORNER=$$2 WORST_CHECK=$$3 WORST_DIR=$(FINAL) \
+		WORST_MODE=$$1 WORST_CORNER=$$2 WORST_CHECK=$$3 WORST_DIR=$(FINAL) $(if $(WORST_TO),WORST_TO="$(WORST_TO)") \
 			$(OPENROAD) -no_splash -exit scripts/worst_paths.tcl >$(LAYOUT)/logs/worst_$$1_$$3.log 2>&1 || \
 			{ tail -5 $(LAYOUT)/logs/worst_$$1_$$3.log; exit 1; }; \
 		grep -h "^worst: " $(LAYOUT)/logs/worst_$$1_$$3.log; \

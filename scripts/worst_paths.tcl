@@ -25,10 +25,21 @@ unset -nocomplain env(SCAN_EN_FREE)
 read_sdc [file join [file dirname $flow_dir] constraints $mode.sdc]
 set_propagated_clock [all_clocks]
 
-# Report the worst path to each of the worst endpoints
+# Report the worst path to each of the worst endpoints, or to the endpoints that WORST_TO names
 set delay [expr {$check eq "setup" ? "max" : "min"}]
+set targets {}
+if {[info exists env(WORST_TO)]} {
+  foreach pattern $env(WORST_TO) {
+    set found [concat [get_pins -quiet $pattern] [get_ports -quiet $pattern]]
+    if {[llength $found] == 0} {
+      error "worst: $pattern names no pin or port"
+    }
+    lappend targets {*}$found
+  }
+  set targets [list -to $targets]
+}
 tee -quiet -variable text [list report_checks -path_delay $delay -group_path_count $count -endpoint_path_count 1 \
-  -sort_by_slack -fields {input_pin} -digits 3]
+  -sort_by_slack -fields {input_pin} -digits 3 {*}$targets]
 set text [string map {\r {}} $text]
 
 # Split the report into paths and sum each path's delays by kind
