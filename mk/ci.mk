@@ -37,13 +37,21 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Model tests
-ci-model:
-	python3 -m pytest -q model
+# Model tests of release 1.0, and of the patched copy of release 1.1
+ci-model: eco-src
+	python3 -m pytest -q -p no:cacheprovider model
+	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
 
-# Lock, design, testbench, coverage and mutants, by the sign-off command
-ci-signoff:
-	env -u SCAN_EN_FREE signoff run signoff/pda.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_THREADS) --out $(CI_DIR)/signoff
+# Lock, design, testbench and coverage of release 1.0, and the same with mutants for the patched RTL of release 1.1,
+# by the sign-off command
+# The patched RTL differs from release 1.0's in the AXI slave alone, so its mutants cover both.
+ci-signoff: eco-src
+	@env -u SCAN_EN_FREE signoff run signoff/pda.toml --only lock,design,bench,coverage -j $(CI_SIGNOFF_THREADS) \
+		--out $(CI_DIR)/signoff >$(CI_DIR)/signoff-pda.log 2>&1; echo $$? >$(CI_DIR)/signoff-pda.status
+	@env -u SCAN_EN_FREE signoff run signoff/pda_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_THREADS) \
+		--out $(CI_DIR)/signoff-eco1 >$(CI_DIR)/signoff-eco1.log 2>&1; echo $$? >$(CI_DIR)/signoff-eco1.status
+	@cat $(CI_DIR)/signoff-pda.log $(CI_DIR)/signoff-eco1.log
+	@[ "$$(cat $(CI_DIR)/signoff-pda.status)" = 0 ] && [ "$$(cat $(CI_DIR)/signoff-eco1.status)" = 0 ]
 
 # Equivalence of the stitched placement's netlist with the RTL
 ci-lec: $(CI_DEF)
