@@ -9,6 +9,25 @@ you. What the block does at its ports and registers is given in the interface
 specification (PDA interface), and how it is built in the design plan (PDA
 design plan).
 
+Release 1.1
+-----------
+
+Release 1.1 answers SLVERR where release 1.0 answered OKAY: to a read of an
+unmapped offset (with data 0), to a write to an unmapped offset and to a
+write to a read-only register (PDA interface, AXI4-Lite slave). A driver
+that touches only mapped registers sees no change. It was made as an ECO on
+release 1.0's routed database, so for the chip:
+
+- The outline, the pins, their order and the supply grid are those of
+  release 1.0, and the LEF abstract is identical to release 1.0's.
+- ``s_axi_rresp[1]`` now comes from a flip-flop on ``axi_clk``, so the
+  timing models gain a clock-to-output arc from ``axi_clk`` to it. Its
+  budget is the 50% of the ``axi_clk`` period that every ``s_axi_`` output
+  has. ``s_axi_rresp[0]`` stays tied low.
+- The ``axi_clk`` scan chain (chain 7) is one flip-flop longer, 702.
+- The views of release 1.1 come from the ECO's database, in
+  build/pda_eco1/final, with the same file names.
+
 Views
 -----
 

@@ -90,3 +90,25 @@ max = 60
 [[goal]]
 figure = "nets_rerouted"
 max = 400
+
+# Timing, clocks and supply against release 1.0's sign-off (setup +1.254 ns, hold +0.125 ns, port skew
+# 0.072 ns, clock slew 68 ps, IR drop 0.338%): the edit may cost little, and nothing may fail
+[[goal]]
+figure = "setup_slack_ns"
+min = 1.2
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.1
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.08
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 70
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.35
