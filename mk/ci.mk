@@ -12,8 +12,10 @@ CI_STEPS := ci-model ci-flow ci-lec ci-early check-floorplan check-floorplan-fai
 .PHONY: ci ci-model ci-lec ci-early ci-signoff
 
 # Run every step, then the sign-off's function checks, and report the count
+# The patched copy of release 1.1 is made first, because the steps and the background checks both read it.
 ci:
 	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory eco-src
 	@echo "ci: sign-off function checks started in the background, log $(CI_DIR)/signoff.log"
 	@( $(MAKE) --no-print-directory ci-signoff >$(CI_DIR)/signoff.log 2>&1; echo $$? >$(CI_DIR)/signoff.status ) & \
 	passed=0; failed=0; missed=""; \
