@@ -30,10 +30,11 @@ SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 
 # Renew a stamp only when the checksums of its inputs change, so that stages follow content, not dates
+# Each call writes its own temporary file, since two makes may check one stamp at once.
 define renew_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ renewed"; fi
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "stamp: $@ renewed"; fi
 endef
 
 stamp_always:
