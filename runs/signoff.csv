@@ -14,3 +14,18 @@ pda,setup_slack_ns,1.25393
 pda,synth_cells,30844
 pda,timed_endpoints,34148
 pda,wire_length_um,2.43597e+06
+pda_eco1,bench_demod_cycles,32767
+pda_eco1,bench_tracker_latency,10
+pda_eco1,cell_area_um2,714482
+pda_eco1,core_area_um2,3.44039e+06
+pda_eco1,die_area_um2,3.49861e+06
+pda_eco1,excepted_endpoints,7624
+pda_eco1,exceptions,8
+pda_eco1,hold_slack_ns,0.125613
+pda_eco1,max_delays_ns,25
+pda_eco1,period_ns,11.43
+pda_eco1,power_mw,24.9905
+pda_eco1,setup_slack_ns,1.25393
+pda_eco1,synth_cells,30927
+pda_eco1,timed_endpoints,34156
+pda_eco1,wire_length_um,2.43918e+06
