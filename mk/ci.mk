@@ -47,11 +47,13 @@ ci-model: eco-src
 # Lock, design, testbench and coverage of release 1.0, and the same with mutants for the patched RTL of release 1.1,
 # by the sign-off command
 # The patched RTL differs from release 1.0's in the AXI slave alone, so its mutants cover both.
+# The two run side by side, release 1.0's on few threads since it has no mutants.
 ci-signoff: eco-src
-	@env -u SCAN_EN_FREE signoff run signoff/pda.toml --only lock,design,bench,coverage -j $(CI_SIGNOFF_THREADS) \
-		--out $(CI_DIR)/signoff >$(CI_DIR)/signoff-pda.log 2>&1; echo $$? >$(CI_DIR)/signoff-pda.status
-	@env -u SCAN_EN_FREE signoff run signoff/pda_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_THREADS) \
-		--out $(CI_DIR)/signoff-eco1 >$(CI_DIR)/signoff-eco1.log 2>&1; echo $$? >$(CI_DIR)/signoff-eco1.status
+	@( env -u SCAN_EN_FREE signoff run signoff/pda.toml --only lock,design,bench,coverage -j 2 \
+		--out $(CI_DIR)/signoff >$(CI_DIR)/signoff-pda.log 2>&1; echo $$? >$(CI_DIR)/signoff-pda.status ) & \
+	env -u SCAN_EN_FREE signoff run signoff/pda_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_THREADS) \
+		--out $(CI_DIR)/signoff-eco1 >$(CI_DIR)/signoff-eco1.log 2>&1; echo $$? >$(CI_DIR)/signoff-eco1.status; \
+	wait
 	@cat $(CI_DIR)/signoff-pda.log $(CI_DIR)/signoff-eco1.log
 	@[ "$$(cat $(CI_DIR)/signoff-pda.status)" = 0 ] && [ "$$(cat $(CI_DIR)/signoff-eco1.status)" = 0 ]
 
