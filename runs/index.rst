@@ -135,3 +135,12 @@ Slack is at the slow corner for setup and at the fast corner for hold, with
      - 0
      - 30,844
      - 714,050
+   * - 013-eco-release-1.1
+     - ECO on release 1.0's routed database, whole sign-off of both configurations, PASS
+     - 1.254
+     - 0
+     - 0.126
+     - 
+     - 0
+     - 30,927
+     - 714,482
