@@ -116,9 +116,10 @@ the same commit. The ``axi_clk`` chain holds 702 flops, one more than
 release 1.0's.
 
 The release bars of the ECO's configuration then ran from a clean checkout
-of commit 43f2e75, which adds the record of these figures, the picture and
-the CI's order (``make eco-signoff SIGNOFF_FLAGS=--release``, 38 minutes on
-8 threads), and built the same final DEF:
+of commit 43f2e75, which adds the record of these figures, the picture, and
+changes to CI and to the stamps' temporary files
+(``make eco-signoff SIGNOFF_FLAGS=--release``, 38 minutes on 8 threads), and
+built the same final DEF:
 
 .. code-block:: text
 
