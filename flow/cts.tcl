@@ -51,6 +51,11 @@ puts [format "cts: %d buffers at the root of axi_clk, which now ends %.3f ns bef
   [llength $delays] $lag [expr {[mean_clock_arrival clk fast] - [mean_clock_arrival axi_clk fast]}]]
 detailed_placement
 
+# Clock the capture rows after their banks, where the settings name delay cells for it
+if {[llength $capture_delay_cells]} {
+  source [file join $flow_dir offset.tcl]
+}
+
 # Read the constraints again, so that the port budgets count from the built tree
 read_constraints
 estimate_parasitics -placement

@@ -49,6 +49,41 @@ proc overflow_boxes {report} {
   return $boxes
 }
 
+# Keep a thinning area off the bit slices, whose boxes are sized for their registers at full density
+# Of the area left beside a slice, the largest piece is kept.
+proc outside_slices {area} {
+  foreach region [[block] getRegions] {
+    if {![string match slice_* [$region getName]]} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lassign $area x0 y0 x1 y1
+      set sx0 [microns [$box xMin]]
+      set sy0 [microns [$box yMin]]
+      set sx1 [microns [$box xMax]]
+      set sy1 [microns [$box yMax]]
+      if {$sx0 >= $x1 || $sx1 <= $x0 || $sy0 >= $y1 || $sy1 <= $y0} {
+        continue
+      }
+      set best {}
+      set best_area 0
+      foreach piece [list [list $x0 $y0 $sx0 $y1] [list $sx1 $y0 $x1 $y1] [list $x0 $y0 $x1 $sy0] [list $x0 $sy1 $x1 $y1]] {
+        lassign $piece px0 py0 px1 py1
+        set piece_area [expr {($px1 - $px0) * ($py1 - $py0)}]
+        if {$px1 > $px0 && $py1 > $py0 && $piece_area > $best_area} {
+          set best $piece
+          set best_area $piece_area
+        }
+      }
+      if {![llength $best]} {
+        return {}
+      }
+      set area $best
+    }
+  }
+  return $area
+}
+
 # Route the repaired placement globally afresh, and thin out the cells around any gcell that still overflows
 # A full route takes seconds here. A gcell or two may end a track over, where the local nets of the cells
 # beside it are the part of the demand that placement can move.
@@ -64,9 +99,13 @@ for {set round 1} {1} {incr round} {
   foreach box [overflow_boxes $report] {
     lassign $box x0 y0 x1 y1
     puts "route: thinning the cells around the gcell at ($x0, $y0)"
-    lappend guides [create_blockage -max_density $spread_density -region [list \
+    set area [list \
       [expr {max($x0 - $spread_margin, [microns [$core xMin]])}] [expr {max($y0 - $spread_margin, [microns [$core yMin]])}] \
-      [expr {min($x1 + $spread_margin, [microns [$core xMax]])}] [expr {min($y1 + $spread_margin, [microns [$core yMax]])}]]]
+      [expr {min($x1 + $spread_margin, [microns [$core xMax]])}] [expr {min($y1 + $spread_margin, [microns [$core yMax]])}]]
+    set area [outside_slices $area]
+    if {[llength $area]} {
+      lappend guides [create_blockage -max_density $spread_density -region $area]
+    }
   }
   detailed_placement
   foreach guide $guides {

@@ -95,6 +95,8 @@ set scan_cell_map {
 }
 # First stages of the sync2 and reset_sync instances, which must not end a chain
 set synchronizer_patterns {{\.u_sync\.stage1(\$|$)} {u_[a-z]+_reset\.stage1(\$|$)}}
+# Flops kept off both ends of every chain, where a grade clocks them apart from the port registers
+set chain_inner_patterns {}
 
 # Bit slices
 # PE n accumulates the SAD of shift (dx, dy) with n = 5 (dy + 2) + (dx + 2), so its columns run in raster order.
@@ -148,6 +150,8 @@ set bank_branch_buffer sg13g2_buf_4
 set clock_balance_buffer sg13g2_buf_2
 set clock_balance_step 0.08
 set clock_balance_limit 20
+# Delay cells in series ahead of each capture row's leaf buffer, where a grade clocks the rows after their banks
+set capture_delay_cells {}
 set setup_margin 0.0
 # The memories' inputs need hold time that the fast corner barely shows, so hold is repaired with margin everywhere.
 set hold_margin 0.1
@@ -185,3 +189,9 @@ set utilization_tolerance 0.02
 set placed_utilization_tolerance 0.05
 set region_density_limit 0.65
 set west_strip_minimum 620.0
+
+# Speed grade
+# A speed grade's layout reads its own settings after these, from the file that GRADE_SETTINGS names.
+if {[info exists env(GRADE_SETTINGS)] && $env(GRADE_SETTINGS) ne ""} {
+  source $env(GRADE_SETTINGS)
+}

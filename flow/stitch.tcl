@@ -116,6 +116,35 @@ foreach cells $chains {
   incr index
 }
 
+# Keep the listed flops off both ends of a chain, by turning the chain's loop until its ends are others
+proc is_inner_only {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach pattern $::chain_inner_patterns {
+    if {[regexp $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+if {[llength $chain_inner_patterns]} {
+  set index 0
+  foreach cells $chains {
+    set turns 0
+    while {[is_inner_only [lindex $cells 0]] || [is_inner_only [lindex $cells end]] ||
+        [is_synchronizer_first_stage [lindex $cells end]]} {
+      set cells [linsert [lrange $cells 0 end-1] 0 [lindex $cells end]]
+      if {[incr turns] > [llength $cells]} {
+        error "stitch: chain $index has no two neighbours that may end it"
+      }
+    }
+    if {$turns} {
+      puts "stitch: chain $index turned by $turns flops, so that it ends on [[lindex $cells end] getName]"
+    }
+    lset chains $index $cells
+    incr index
+  }
+}
+
 proc output_net {inst} {
   set q [$inst findITerm Q]
   set net [$q getNet]

@@ -18,7 +18,7 @@ if {$view eq "lef"} {
 
 # Copy the constraints without their port drivers
 # A timing model would count the clock port's driver into every arc and so hide hold at the chip.
-foreach name {func.sdc common.sdc} {
+foreach name [list [file tail $sdc_file] common.sdc] {
   set in [open [file join [file dirname $sdc_file] $name]]
   set text [regsub -all -line {^set_driving_cell .*$} [read $in] ""]
   close $in
@@ -39,7 +39,7 @@ foreach lib [set ${view}_libs] {
 read_physical_libraries
 read_def $final_dir/$top_module.def
 set clock_tree_built 1
-set sdc_file $view_dir/func.sdc
+set sdc_file $view_dir/[file tail $sdc_file]
 read_constraints
 read_spef $final_dir/$top_module.$view.spef
 

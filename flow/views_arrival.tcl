@@ -21,7 +21,7 @@ read_def $final_dir/$top_module.def
 
 # Read the mode's constraints in their sign-off form
 set clock_tree_built 1
-set sdc_file [file join [file dirname $sdc_file] $mode.sdc]
+set sdc_file $env(VIEW_SDC)
 read_constraints
 read_spef $final_dir/$top_module.$corner.spef
 if {$sdc_unmatched > 0} {

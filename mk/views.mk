@@ -34,17 +34,23 @@ $(FINAL)/$(DESIGN_TOP)_%.lib: $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).
 ARRIVALS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/arrival.$(mode).$(corner).tcl))
 .SECONDARY: $(ARRIVALS)
 
+# Constraints of each mode
+MODE_SDC_func = $(FUNC_SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
+
 $(VIEW_DIR)/arrival.%.tcl: $(FINAL)/$(DESIGN_TOP).def $(SPEF_FILES) flow/views_arrival.tcl $(SDC_FILES) $(SHIFT_SDC)
 	@mkdir -p $(VIEW_DIR)
 	@env -u SCAN_EN_FREE VIEW_MODE=$(basename $*) VIEW_CORNER=$(subst .,,$(suffix $*)) VIEW_THREADS=$(VIEW_THREADS) \
+		VIEW_SDC=$(MODE_SDC_$(basename $*)) \
 		$(PNR_RUN) flow/views_arrival.tcl >$(LAYOUT)/logs/views_arrival_$*.log 2>&1 || \
 		{ tail -20 $(LAYOUT)/logs/views_arrival_$*.log; exit 1; }
 	@grep -h "^views: " $(LAYOUT)/logs/views_arrival_$*.log
 
 # Standalone constraints of each mode, with the port delays resolved on this layout
-$(FINAL)/$(DESIGN_TOP).%.sdc: constraints/%.sdc constraints/common.sdc $(VIEW_DIR)/arrival.%.slow.tcl \
-		$(VIEW_DIR)/arrival.%.fast.tcl flow/views_sdc.tcl
-	@tclsh flow/views_sdc.tcl $* $< $(VIEW_DIR) $@ $(DESIGN_TOP)
+$(FINAL)/$(DESIGN_TOP).func.sdc: $(FUNC_SDC)
+$(FINAL)/$(DESIGN_TOP).shift.sdc: $(SHIFT_SDC)
+$(FINAL)/$(DESIGN_TOP).%.sdc: constraints/common.sdc $(VIEW_DIR)/arrival.%.slow.tcl $(VIEW_DIR)/arrival.%.fast.tcl flow/views_sdc.tcl
+	@tclsh flow/views_sdc.tcl $* $(MODE_SDC_$*) $(VIEW_DIR) $@ $(DESIGN_TOP)
 
 # Read every view back in fresh sessions of the layout tool and the timer, one thread each
 READ_DIR := $(LAYOUT)/reports/views
