@@ -5,7 +5,9 @@ include tools/pnr.mk
 
 OPENROAD ?= openroad
 LAYOUT := $(BUILD)/pda
-LAYOUT_FLOW := flow/setup.tcl $(PNR_HOOKS)
+# A speed grade's own settings, where the grade's make call names them
+GRADE_SETTINGS ?=
+LAYOUT_FLOW := flow/setup.tcl $(PNR_HOOKS) $(GRADE_SETTINGS)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 export BUILD_DIR := $(LAYOUT)
@@ -13,6 +15,7 @@ export NETLIST
 export SDC_FILE := $(FUNC_SDC)
 export PLATFORM_DIR
 export FLOW_HOOKS := $(PNR_HOOKS)
+export GRADE_SETTINGS
 # Layout leaves scan_en free, so that repairs see the shift paths; sign-off reads the constraints
 # with scan_en held, so every sign-off call takes it out again
 export SCAN_EN_FREE := 1
@@ -199,3 +202,4 @@ include mk/checks.mk
 include mk/bench.mk
 include mk/ci.mk
 include mk/eco.mk
+include mk/grade.mk
