@@ -7,6 +7,9 @@ OPENROAD ?= openroad
 LAYOUT := $(BUILD)/pda
 # A speed grade's own settings, where the grade's make call names them
 GRADE_SETTINGS ?=
+# A released layout whose pins the grade takes over
+PIN_REFERENCE ?=
+export PIN_REFERENCE
 LAYOUT_FLOW := flow/setup.tcl $(PNR_HOOKS) $(GRADE_SETTINGS)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -46,7 +49,7 @@ endef
 ifndef ECO_FOLDER
 $(eval $(call layout_stage,floorplan,$(NETLIST),Floorplan Global))
 $(LAYOUT)/floorplan_regions.tcl: $(LAYOUT)/floorplan.odb ;
-$(eval $(call layout_stage,pins,$(LAYOUT)/floorplan.odb $(LAYOUT)/floorplan_regions.tcl,Pins Bit))
+$(eval $(call layout_stage,pins,$(LAYOUT)/floorplan.odb $(LAYOUT)/floorplan_regions.tcl $(PIN_REFERENCE),Pins Bit))
 $(eval $(call layout_stage,grid,$(LAYOUT)/pins.odb,Power))
 $(eval $(call layout_stage,scan,$(LAYOUT)/grid.odb,Scan))
 $(eval $(call layout_stage,slices,$(LAYOUT)/scan.odb $(LAYOUT)/floorplan_regions.tcl,Floorplan Bit))
@@ -145,7 +148,8 @@ worst-paths: $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).slow.spef scripts
 	@mkdir -p $(LAYOUT)/reports
 	@for case in $(WORST_CASES); do \
 		set -- $$(echo $$case | tr : ' '); \
-		WORST_MODE=$$1 WORST_CORNER=$$2 WORST_CHECK=$$3 WORST_DIR=$(FINAL) $(if $(WORST_TO),WORST_TO="$(WORST_TO)") \
+		sdc=$(SHIFT_SDC); [ $$1 = func ] && sdc=$(FUNC_SDC); \
+		WORST_MODE=$$1 WORST_SDC=$$sdc WORST_CORNER=$$2 WORST_CHECK=$$3 WORST_DIR=$(FINAL) $(if $(WORST_TO),WORST_TO="$(WORST_TO)") \
 			$(OPENROAD) -no_splash -exit scripts/worst_paths.tcl >$(LAYOUT)/logs/worst_$$1_$$3.log 2>&1 || \
 			{ tail -5 $(LAYOUT)/logs/worst_$$1_$$3.log; exit 1; }; \
 		grep -h "^worst: " $(LAYOUT)/logs/worst_$$1_$$3.log; \

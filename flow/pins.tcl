@@ -63,8 +63,39 @@ if {[llength $placed] != [llength $all_ports]} {
   error "pins: ports without an edge: $missing"
 }
 
-# Place each pin within its stretch of edge
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -min_distance $pin_min_distance -min_distance_in_tracks
+# Place each pin within its stretch of edge, or where a released layout has it
+# A grade that keeps a released footprint takes its pins from that layout, because the placer's choice inside a
+# stretch follows the netlist.
+if {$pin_reference_def eq ""} {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -min_distance $pin_min_distance -min_distance_in_tracks
+} else {
+  set in [open $pin_reference_def]
+  set text [read $in]
+  close $in
+  if {![regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> pins_text]} {
+    error "pins: no PINS section in $pin_reference_def"
+  }
+  regexp {\nUNITS DISTANCE MICRONS ([0-9]+) ;} $text -> reference_units
+  set copied 0
+  foreach {- name entry} [regexp -all -inline {\n\s*- (\S+) ([^;]*;)} $pins_text] {
+    if {[string match "*+ SPECIAL*" $entry]} {
+      continue
+    }
+    if {![regexp {\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)\s+\+ (?:PLACED|FIXED) \( (-?[0-9]+) (-?[0-9]+) \) N ;} \
+        $entry -> layer x0 y0 x1 y1 x y]} {
+      error "pins: can't read pin $name of $pin_reference_def"
+    }
+    set scale [expr {1.0 / $reference_units}]
+    place_pin -pin_name [string map {\\ {}} $name] -layer $layer \
+      -location [list [expr {($x + ($x0 + $x1) / 2.0) * $scale}] [expr {($y + ($y0 + $y1) / 2.0) * $scale}]] \
+      -pin_size [list [expr {($x1 - $x0) * $scale}] [expr {($y1 - $y0) * $scale}]]
+    incr copied
+  }
+  puts "pins: $copied pins placed as in $pin_reference_def"
+  if {$copied != [llength $all_ports]} {
+    error "pins: $pin_reference_def places $copied of the [llength $all_ports] ports"
+  }
+}
 
 save_stage pins

@@ -71,6 +71,8 @@ set pin_layer_vertical Metal4
 set pin_min_distance 2
 # The pins of each stream stand together in this stretch of the west edge, centred on the stage that takes them
 set stream_pin_stretch 60.0
+# A released layout whose pins a grade takes over, given by make (none for a release's own layout)
+set pin_reference_def [expr {[info exists env(PIN_REFERENCE)] ? $env(PIN_REFERENCE) : ""}]
 
 # Power grid
 # The straps are the block's supply pins, so the drop inside the block is the rails' and the via stacks'.

@@ -10,8 +10,10 @@ lappend chain_inner_patterns {^u_accum\.u_cap[0-9]+\.cap_q}
 set minimum_guide_density 70
 
 # Routing estimate
-# The denser band needs the Metal3 tracks that release 1.0 held back only to keep detailed routing short.
-set route_adjustments {Metal2 0.5 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+# The channel's mouth carries the west strip's traffic east on Metal3 and Metal5, whose tracks there are full while
+# Metal5 over the banks stays nearly empty. The reserves that release 1.0 kept on them, only to keep detailed
+# routing short, are given back to global routing.
+set route_adjustments {Metal2 0.5 Metal3 0.2 Metal4 0.1 Metal5 0.0}
 
 # Clock tree
 # Two delay cells ahead of each capture row's leaf buffer add about 0.38 ns at the slow corner.

@@ -8,7 +8,7 @@ GRADE_SIGNOFF_LOG := $(BUILD)/signoff-pda_100.log
 
 # Make targets inside the grade's folder, with its design, constraints and settings
 GRADE_MAKE = $(MAKE) --no-print-directory LAYOUT=$(GRADE) SYNTH_DIR=$(GRADE)/synth NETLIST=$(GRADE)/synth/$(DESIGN_TOP).v \
-	DESIGN_JSON=$(GRADE_DESIGN) FUNC_SDC=$(GRADE_SDC) GRADE_SETTINGS=$(GRADE_SETTINGS_FILE)
+	DESIGN_JSON=$(GRADE_DESIGN) FUNC_SDC=$(GRADE_SDC) GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) PIN_REFERENCE=$(FINAL)/$(DESIGN_TOP).def
 
 .PHONY: grade-synth grade-place grade-cts grade-route grade-final grade-signoff grade-own-checks grade-worst-paths \
 	check-footprint check-footprint-fails
@@ -18,17 +18,17 @@ grade-synth: eco-src
 	@$(GRADE_MAKE) synth
 
 # Layout stages of the grade
-grade-place: eco-src
+grade-place: eco-src $(FINAL)/$(DESIGN_TOP).def
 	@$(GRADE_MAKE) place
 
-grade-cts: eco-src
+grade-cts: eco-src $(FINAL)/$(DESIGN_TOP).def
 	@$(GRADE_MAKE) cts
 
-grade-route: eco-src
+grade-route: eco-src $(FINAL)/$(DESIGN_TOP).def
 	@$(GRADE_MAKE) route
 
 # Final layout, GDS and hand-off views of the grade
-grade-final: eco-src
+grade-final: eco-src $(FINAL)/$(DESIGN_TOP).def
 	@$(GRADE_MAKE) final gds views
 
 grade-worst-paths: grade-final

@@ -22,7 +22,7 @@ read_def $final_dir/$top_module.def
 read_spef $final_dir/$top_module.$corner.spef
 set clock_tree_built 1
 unset -nocomplain env(SCAN_EN_FREE)
-read_sdc [file join [file dirname $flow_dir] constraints $mode.sdc]
+read_sdc $env(WORST_SDC)
 set_propagated_clock [all_clocks]
 
 # Report the worst path to each of the worst endpoints, or to the endpoints that WORST_TO names
