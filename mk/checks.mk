@@ -16,6 +16,7 @@ SCAN_DEF ?= $(call final_or,$(LAYOUT)/stitch.def)
 SLICE_DEF ?= $(call final_or,$(LAYOUT)/detail.def)
 CLOCK_DEF ?= $(call final_or,$(LAYOUT)/cts.def)
 CLOCK_SDC ?= $(FUNC_SDC)
+CLOCK_SHIFT_SDC ?= $(SHIFT_SDC)
 TM2_GDS ?= $(FINAL_GDS)
 
 # Kit models of the cells and memories
@@ -26,7 +27,7 @@ SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
 
 .PHONY: check-scan check-scan-fails check-x check-x-fails check-slices check-slices-fails check-tm2 check-tm2-fails \
-	report-clocks report-clocks-fails
+	report-clocks report-clocks-fails report-clocks-slew-fails
 
 # Run a check into its log, show its progress lines, and fail unless it exits 0 with its PASS line
 # $(1) prefix of the progress lines, $(2) log, $(3) command
@@ -115,10 +116,11 @@ check-tm2-fails:
 	@$(PYTHON_EXE) tests/cases/tm2_lines.py $(CHECKS)/tm2_fails/tm2_lines.gds
 	$(call expect_failure,check-tm2-fails,$(CHECKS)/tm2_fails/check.log,TM2_GDS=$(CHECKS)/tm2_fails/tm2_lines.gds $(PYTHON_EXE) scripts/check_tm2.py,TM2.bR FAIL. 3.00 um apart)
 
-# Insertion delay and skew of both trees at both corners, and their balance
-# The constraints are read as sign-off reads them, with scan_en held.
-clock_report = env -u SCAN_EN_FREE CLOCK_DEF=$(1) CLOCK_SDC=$(CLOCK_SDC) CLOCK_DIR=$(2) \
-	$(OPENROAD) -threads $(CHECK_THREADS) -no_splash -exit scripts/report_clocks.tcl
+# Insertion delay and skew of both trees at both corners and their balance, and the slew at every clock pin
+# in each mode at the slow, fast and typical corners
+# The constraints are read as sign-off reads them, with scan_en held. The script runs itself again for the shift mode.
+clock_report = env -u SCAN_EN_FREE CLOCK_DEF=$(1) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SHIFT_SDC=$(CLOCK_SHIFT_SDC) CLOCK_DIR=$(2) \
+	CLOCK_OPENROAD=$(OPENROAD) $(OPENROAD) -threads $(CHECK_THREADS) -no_splash -exit scripts/report_clocks.tcl
 
 report-clocks: $(CLOCK_DEF)
 	$(call run_check,clocks,$(CHECKS)/clocks/report.log,$(call clock_report,$(CLOCK_DEF),$(CHECKS)/clocks))
@@ -131,3 +133,45 @@ report-clocks-fails: $(CLOCK_DEF)
 		{ tail -20 $(CHECKS)/clocks_fails/late_axi_tree.log; exit 1; }
 	@grep -h "^late_axi_tree: " $(CHECKS)/clocks_fails/late_axi_tree.log
 	$(call expect_failure,report-clocks-fails,$(CHECKS)/clocks_fails/report.log,$(call clock_report,$(CHECKS)/clocks_fails/late_axi_tree.def,$(CHECKS)/clocks_fails),^CLOCKS FAIL: axi_clk's mean arrival less clk's lies outside)
+
+# A capture row whose leaf buffer is swapped for a delay cell must fail the slew at its flops
+# The typical corner gives them barely over 0.150 ns and the slow corner about 0.23 ns, so either corner counts.
+SLOW_LEAF := $(CHECKS)/clocks_slew_fails
+
+report-clocks-slew-fails: $(CLOCK_DEF)
+	@mkdir -p $(SLOW_LEAF)
+	@CLOCK_DEF=$(CLOCK_DEF) SLOW_LEAF_DEF=$(SLOW_LEAF)/slow_clock_leaf.def $(OPENROAD) -threads $(CHECK_THREADS) \
+		-no_splash -exit tests/cases/slow_clock_leaf.tcl >$(SLOW_LEAF)/slow_clock_leaf.log 2>&1 || \
+		{ tail -20 $(SLOW_LEAF)/slow_clock_leaf.log; exit 1; }
+	@grep -h "^slow_clock_leaf: " $(SLOW_LEAF)/slow_clock_leaf.log
+	$(call expect_failure,report-clocks-slew-fails,$(SLOW_LEAF)/report.log,$(call clock_report,$(SLOW_LEAF)/slow_clock_leaf.def,$(SLOW_LEAF)),^clocks: func [a-z]* slew [0-9.]* ns at u_accum.u_cap0.)
+
+# Footprint of a layout's LEF against release 1.0's, supply pins included
+# The LEF files are read as they stand, so that the check never starts a layout or view stage.
+FOOTPRINT_LEF ?= $(FINAL)/$(DESIGN_TOP).lef
+FOOTPRINT_REFERENCE ?=
+FOOTPRINT_CASES := $(CHECKS)/footprint_fails
+
+.PHONY: check-footprint check-footprint-fails
+
+# Stop when no reference LEF is given
+# $(1) target
+footprint_reference = @[ -n "$(strip $(FOOTPRINT_REFERENCE))" ] || \
+	{ echo "$(1): FOOTPRINT_REFERENCE is empty, give it release 1.0's LEF ($(BUILD)/pda/final/$(DESIGN_TOP).lef)"; exit 1; }
+
+# Compare a LEF with the reference
+# $(1) LEF
+footprint_check = FOOTPRINT_LEF=$(1) FOOTPRINT_REFERENCE=$(FOOTPRINT_REFERENCE) tclsh scripts/check_footprint.tcl
+
+check-footprint:
+	$(call footprint_reference,check-footprint)
+	$(call run_check,footprint,$(CHECKS)/footprint/check.log,$(call footprint_check,$(FOOTPRINT_LEF)))
+
+# pix_valid mirrored to the east edge, and a VDD strap moved by 5 um, must each fail on that pin
+check-footprint-fails:
+	$(call footprint_reference,check-footprint-fails)
+	@mkdir -p $(FOOTPRINT_CASES)
+	@tclsh tests/cases/bad_lef.tcl pix_valid $(FOOTPRINT_LEF) $(FOOTPRINT_CASES)/moved_pin.lef
+	$(call expect_failure,check-footprint-fails: moved_pin,$(FOOTPRINT_CASES)/moved_pin.log,$(call footprint_check,$(FOOTPRINT_CASES)/moved_pin.lef),^footprint: pin pix_valid FAIL: Metal3 shapes differ)
+	@tclsh tests/cases/moved_supply_pin.tcl VDD $(FOOTPRINT_LEF) $(FOOTPRINT_CASES)/moved_supply_pin.lef
+	$(call expect_failure,check-footprint-fails: moved_supply_pin,$(FOOTPRINT_CASES)/moved_supply_pin.log,$(call footprint_check,$(FOOTPRINT_CASES)/moved_supply_pin.lef),^footprint: pin VDD FAIL: TopMetal1 shapes differ)

@@ -3,7 +3,8 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set def_file $env(CLOCK_DEF)
-set sdc $env(CLOCK_SDC)
+set mode [expr {[info exists env(CLOCK_MODE)] ? $env(CLOCK_MODE) : "func"}]
+set sdc [dict get [list func $env(CLOCK_SDC) shift $env(CLOCK_SHIFT_SDC)] $mode]
 set corners {slow fast}
 set clocks {clk axi_clk}
 # Hold the trees' mean arrivals together within the skew bound of one tree, so that the lag at the
@@ -16,14 +17,24 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
   read_lef $lef
 }
-define_corners {*}$corners
-foreach corner $corners {
+
+# Add the typical corner, at which sign-off limits the clock slew
+# The memories' views are read as the kit gives them. Their fault is a capacitance limit on the data outputs,
+# which no clock slew depends on.
+set typ_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $platform_dir/lib/${bank_macro}_typ_1p20V_25C.lib \
+  $platform_dir/lib/${ref_macro}_typ_1p20V_25C.lib]
+set slew_corners [concat $corners typ]
+define_corners {*}$slew_corners
+foreach corner $slew_corners {
   foreach lib [set ${corner}_libs] {
     read_liberty -corner $corner $lib
   }
 }
 puts "clocks: reading $def_file"
 read_def $def_file
+puts "clocks: $mode mode, constraints from $sdc"
 read_sdc $sdc
 source $rc_file
 
@@ -32,6 +43,7 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # Extract a routed layout, and estimate a placed one
+# The shift mode's session reads the wires that the func mode's session extracted.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
@@ -40,17 +52,123 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  puts "clocks: extracting the routed wires with $rc_rules"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rc_rules
   set spef $env(CLOCK_DIR)/clocks.spef
-  write_spef $spef
-  foreach corner $corners {
+  if {$mode eq "func"} {
+    puts "clocks: extracting the routed wires with $rc_rules"
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $spef
+  } else {
+    puts "clocks: reading the extracted wires from $spef"
+  }
+  foreach corner $slew_corners {
     read_spef -corner $corner $spef
   }
 } else {
   puts "clocks: no routed clock wires, estimating wires from the placement"
   estimate_parasitics -placement
+}
+
+# Collect every pin that a clock reaches in this mode, the clock ports included
+set clock_pins {}
+foreach port [get_ports *] {
+  if {[sta::is_clock [sta::get_port_pin $port]]} {
+    lappend clock_pins $port
+  }
+}
+foreach pin [get_pins -hierarchical *] {
+  if {[sta::is_clock $pin]} {
+    lappend clock_pins $pin
+  }
+}
+puts "clocks: $mode mode, [llength $clock_pins] pins on the clock nets"
+
+# Mark the clock pins of registers, memories and clock gates, which the slew limit binds
+# The tree's own buffer pins are measured too. Their only limit is Liberty's, which sign-off holds.
+set sink_set [dict create]
+set gate_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*" *] -filter "name == CLK"]
+foreach pin [concat [all_registers -clock_pins] $gate_clocks] {
+  dict set sink_set [get_full_name $pin] 1
+}
+puts "clocks: $mode mode, [dict size $sink_set] of them clock registers, memories and clock gates"
+
+# Read the worst slew, rising or falling, at every clock pin and corner
+# Sign-off limits the slew at registers' clock pins to 150 ps at the typical corner. Here it binds at every corner.
+set slew_limit 0.150
+set slew_rows {}
+set slew_failures {}
+foreach corner $slew_corners {
+  set slews {}
+  set unread {}
+  foreach pin $clock_pins {
+    with_output_to_variable text [list report_slews -scenes $corner -digits 4 $pin]
+    set values {}
+    foreach {- rise fall} [regexp -all -inline -line {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)$} $text] {
+      lappend values $rise $fall
+    }
+    # A pin that no driver reaches shows a slew of zero.
+    if {[llength $values] == 0 || [tcl::mathfunc::min {*}$values] <= 0} {
+      lappend unread [get_full_name $pin]
+    } else {
+      lappend slews [list [tcl::mathfunc::max {*}$values] [get_full_name $pin]]
+    }
+  }
+  set slews [lsort -real -decreasing -index 0 $slews]
+  set tree_worst none
+  set tree_worst_pin -
+  foreach item $slews {
+    if {![dict exists $sink_set [lindex $item 1]]} {
+      lassign $item tree_worst tree_worst_pin
+      set tree_worst [format %.3f $tree_worst]
+      break
+    }
+  }
+  set slews [lmap item $slews {expr {[dict exists $sink_set [lindex $item 1]] ? $item : [continue]}}]
+
+  # List the clock pins over the limit, worst first, and any pin without a slew
+  set problems {}
+  foreach item $slews {
+    lassign $item slew pin
+    if {$slew <= $slew_limit} {
+      break
+    }
+    lappend problems [format "slew %.3f ns at %s" $slew $pin]
+  }
+  set over [llength $problems]
+  foreach pin $unread {
+    lappend problems "slew unread at $pin"
+  }
+  foreach problem [lrange $problems 0 19] {
+    puts "clocks: $mode $corner $problem"
+  }
+  if {[llength $problems] > 20} {
+    puts "clocks: $mode $corner and [expr {[llength $problems] - 20}] more pins"
+  }
+
+  set passed [expr {[llength $problems] == 0 && [llength $slews] > 0}]
+  if {!$passed} {
+    lappend slew_failures "$mode $corner"
+  }
+  set worst none
+  set worst_pin -
+  if {[llength $slews]} {
+    lassign [lindex $slews 0] worst worst_pin
+    set worst [format %.3f $worst]
+  }
+  lappend slew_rows [format "clocks: %-6s %-6s %6d %6d %6d %8s  %-7s %-40s %8s  %s" $mode $corner [llength $slews] $over \
+    [llength $unread] $worst [expr {$passed ? "PASS" : "FAIL"}] $worst_pin $tree_worst $tree_worst_pin]
+}
+
+# Tabulate the clock pins' slews against the limit, and the worst pin of the tree's buffers beside them
+puts [format "clocks: %-6s %-6s %6s %6s %6s %8s  %-7s %-40s %8s  %s" mode corner sinks over unread worst verdict \
+  "worst clock pin" tree "worst tree pin"]
+foreach row $slew_rows {
+  puts $row
+}
+
+# End the shift mode's session here, since the balance is a matter of the func mode
+if {$mode eq "shift"} {
+  exit [expr {[llength $slew_failures] > 0}]
 }
 
 # Read the arrival of each clock's rising edge at every register and macro clock pin, midway between early and late
@@ -123,12 +241,58 @@ foreach corner $corners {
   puts [format "clocks: %-6s %10.3f %10.3f %10.3f  %s" $corner $mean(clk,$corner) $mean(axi_clk,$corner) $difference \
     [expr {$inside ? "PASS" : "FAIL"}]]
 }
+
+# Read the shift mode in a session of its own
+# Its case analysis holds scan_mode and scan_en high, and one session would keep the func mode's constraints beside it.
+puts "clocks: starting a session for the shift mode"
+flush stdout
+set env(CLOCK_MODE) shift
+set session [open |[list $env(CLOCK_OPENROAD) -threads [ord::thread_count] -no_splash -exit [info script] 2>@1] r]
+unset env(CLOCK_MODE)
+set shift_verdicts {}
+while {[gets $session line] >= 0} {
+  puts $line
+  flush stdout
+  if {[regexp {^clocks: shift +(\S+) +[0-9]+ +[0-9]+ +[0-9]+ +\S+ +(PASS|FAIL) } $line -> corner verdict]} {
+    dict set shift_verdicts $corner $verdict
+  }
+}
+set shift_exit 0
+if {[catch {close $session} message options]} {
+  set shift_exit [lindex [dict get $options -errorcode] end]
+}
+
+# Add the shift mode's failures, and fail a session that stopped short
+set shift_finished [expr {[dict size $shift_verdicts] == [llength $slew_corners]}]
+foreach corner $slew_corners {
+  if {![dict exists $shift_verdicts $corner]} {
+    set shift_finished 0
+  } elseif {[dict get $shift_verdicts $corner] eq "FAIL"} {
+    lappend slew_failures "shift $corner"
+  }
+}
+if {($shift_exit ne "0") != ([lsearch -glob $slew_failures "shift *"] >= 0)} {
+  set shift_finished 0
+}
+
+# Give one verdict on the balance and the slews
+set faults {}
 if {$missing} {
-  puts "CLOCKS FAIL: a clock reaches no register at some corner"
-  exit 1
+  lappend faults "a clock reaches no register at some corner"
 }
 if {$unbalanced} {
-  puts "CLOCKS FAIL: axi_clk's mean arrival less clk's lies outside $lag_min to $lag_max ns at $unbalanced corners"
+  lappend faults "axi_clk's mean arrival less clk's lies outside $lag_min to $lag_max ns at $unbalanced corners"
+}
+if {[llength $slew_failures]} {
+  lappend faults "the clock slew is over $slew_limit ns or unread in [join $slew_failures {, }]"
+}
+if {!$shift_finished} {
+  lappend faults "the shift mode's session did not finish (exit $shift_exit)"
+}
+if {[llength $faults]} {
+  puts "CLOCKS FAIL: [join $faults {, and }]"
   exit 1
 }
-puts "CLOCKS PASS: axi_clk's mean arrival less clk's lies inside $lag_min to $lag_max ns at every corner"
+puts "CLOCKS PASS: axi_clk's mean arrival less clk's lies inside $lag_min to $lag_max ns at every corner,\
+  and every register, memory and clock gate clock pin's slew is within $slew_limit ns in both modes at\
+  [join $slew_corners {, }]"
