@@ -23,7 +23,7 @@ export GRADE_SETTINGS
 # with scan_en held, so every sign-off call takes it out again
 export SCAN_EN_FREE := 1
 
-.PHONY: floorplan place cts route final gds views signoff congestion route-usage worst-paths pictures ci-flow check-floorplan check-floorplan-fails
+.PHONY: floorplan place cts route final gds views signoff signoff-release congestion route-usage worst-paths pictures ci-flow check-floorplan check-floorplan-fails
 
 # Checksum of the common settings and the named sections of the settings file
 settings_sum = $(shell for section in Design Libraries $(1); do sed -n "/^# $$section/,/^$$/p" flow/settings.tcl; done | \
@@ -97,17 +97,20 @@ $(FINAL)/$(DESIGN_TOP).gds: $(FINAL)/$(DESIGN_TOP).def scripts/merge_gds.py
 
 # Every check of sign-off on the finished block
 SIGNOFF_LOG := $(BUILD)/signoff-pda.log
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 5
 # Extra options of the sign-off command, such as --record or --release
 SIGNOFF_FLAGS ?=
 
-# Release 1.0 first, then the ECO of release 1.1 on its routed database
-signoff: final gds views
-	@echo "signoff: running, log in $(SIGNOFF_LOG)"
+# Release 1.0, the ECO of release 1.1 and the 100 MHz grade side by side, each on a third of the cores
+# Each one's lines are shown once it ends, and every one runs to its end whatever the others give.
+signoff:
+	@$(MAKE) --no-print-directory -j3 -k --output-sync=target signoff-release eco-signoff grade-signoff
+
+signoff-release: final gds views
+	@echo "signoff: release 1.0, log in $(SIGNOFF_LOG)"
 	@env -u SCAN_EN_FREE signoff run signoff/pda.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) >$(SIGNOFF_LOG) 2>&1; status=$$?; tail -3 $(SIGNOFF_LOG); \
 		echo "signoff: the project's own checks on the final layout"; \
 		$(MAKE) --no-print-directory own-checks || status=1; \
-		$(MAKE) --no-print-directory eco-signoff || status=1; \
 		exit $$status
 
 # The project's own checks on the final layout, which the sign-off command does not make
@@ -143,13 +146,14 @@ route-usage: $(LAYOUT)/cts.odb flow/route_usage.tcl
 # Five worst setup endpoints at the slow corner and hold endpoints at the fast, in each mode
 WORST_CASES := func:slow:setup func:fast:hold shift:slow:setup shift:fast:hold
 
-# WORST_TO="PATTERN ..." takes the endpoints, pins or ports, that the patterns name instead.
+# WORST_TO="PATTERN ..." takes the endpoints, pins or ports, that the patterns name instead, and WORST_FROM the
+# startpoints.
 worst-paths: $(FINAL)/$(DESIGN_TOP).def $(FINAL)/$(DESIGN_TOP).slow.spef scripts/worst_paths.tcl
 	@mkdir -p $(LAYOUT)/reports
 	@for case in $(WORST_CASES); do \
 		set -- $$(echo $$case | tr : ' '); \
 		sdc=$(SHIFT_SDC); [ $$1 = func ] && sdc=$(FUNC_SDC); \
-		WORST_MODE=$$1 WORST_SDC=$$sdc WORST_CORNER=$$2 WORST_CHECK=$$3 WORST_DIR=$(FINAL) $(if $(WORST_TO),WORST_TO="$(WORST_TO)") \
+		WORST_MODE=$$1 WORST_SDC=$$sdc WORST_CORNER=$$2 WORST_CHECK=$$3 WORST_DIR=$(FINAL) $(if $(WORST_TO),WORST_TO="$(WORST_TO)") $(if $(WORST_FROM),WORST_FROM="$(WORST_FROM)") \
 			$(OPENROAD) -no_splash -exit scripts/worst_paths.tcl >$(LAYOUT)/logs/worst_$$1_$$3.log 2>&1 || \
 			{ tail -5 $(LAYOUT)/logs/worst_$$1_$$3.log; exit 1; }; \
 		grep -h "^worst: " $(LAYOUT)/logs/worst_$$1_$$3.log; \

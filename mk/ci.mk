@@ -1,7 +1,7 @@
 # Continuous integration
 
 CI_DIR := $(BUILD)/ci
-CI_SIGNOFF_THREADS := 6
+CI_SIGNOFF_THREADS := 9
 # The stitched placement is the flow's last stage in CI
 CI_DEF := $(LAYOUT)/stitch.def
 
@@ -44,18 +44,26 @@ ci-model: eco-src
 	python3 -m pytest -q -p no:cacheprovider model
 	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
 
-# Lock, design, testbench and coverage of release 1.0, and the same with mutants for the patched RTL of release 1.1,
-# by the sign-off command
-# The patched RTL differs from release 1.0's in the AXI slave alone, so its mutants cover both.
-# The two run side by side, release 1.0's on few threads since it has no mutants.
+# Lock, design, testbench and coverage of release 1.0, the same with mutants for the patched RTL of release 1.1,
+# and lock, design and testbench of the 100 MHz grade, by the sign-off command
+# The patched RTL differs from release 1.0's in the AXI slave alone, so its mutants cover both, and the grade
+# runs that RTL at its own clock. The three run side by side, the mutants on most of the threads.
+CI_CONFIGURATIONS := pda:lock,design,bench,coverage:2 pda_eco1:lock,design,bench,coverage,mutants:$(CI_SIGNOFF_THREADS) \
+	pda_100:lock,design,bench:2
+
 ci-signoff: eco-src
-	@( env -u SCAN_EN_FREE signoff run signoff/pda.toml --only lock,design,bench,coverage -j 2 \
-		--out $(CI_DIR)/signoff >$(CI_DIR)/signoff-pda.log 2>&1; echo $$? >$(CI_DIR)/signoff-pda.status ) & \
-	env -u SCAN_EN_FREE signoff run signoff/pda_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_THREADS) \
-		--out $(CI_DIR)/signoff-eco1 >$(CI_DIR)/signoff-eco1.log 2>&1; echo $$? >$(CI_DIR)/signoff-eco1.status; \
+	@for entry in $(CI_CONFIGURATIONS); do \
+		name=$${entry%%:*}; rest=$${entry#*:}; checks=$${rest%%:*}; threads=$${rest##*:}; \
+		( env -u SCAN_EN_FREE signoff run signoff/$$name.toml --only $$checks -j $$threads --out $(CI_DIR)/signoff-$$name \
+			>$(CI_DIR)/signoff-$$name.log 2>&1; echo $$? >$(CI_DIR)/signoff-$$name.status ) & \
+	done; \
 	wait
-	@cat $(CI_DIR)/signoff-pda.log $(CI_DIR)/signoff-eco1.log
-	@[ "$$(cat $(CI_DIR)/signoff-pda.status)" = 0 ] && [ "$$(cat $(CI_DIR)/signoff-eco1.status)" = 0 ]
+	@status=0; \
+	for entry in $(CI_CONFIGURATIONS); do \
+		name=$${entry%%:*}; cat $(CI_DIR)/signoff-$$name.log; \
+		[ "$$(cat $(CI_DIR)/signoff-$$name.status)" = 0 ] || status=1; \
+	done; \
+	exit $$status
 
 # Equivalence of the stitched placement's netlist with the RTL
 ci-lec: $(CI_DEF)

@@ -25,18 +25,23 @@ unset -nocomplain env(SCAN_EN_FREE)
 read_sdc $env(WORST_SDC)
 set_propagated_clock [all_clocks]
 
-# Report the worst path to each of the worst endpoints, or to the endpoints that WORST_TO names
+# Report the worst path to each of the worst endpoints, or to the endpoints that WORST_TO names from the
+# startpoints that WORST_FROM names
 set delay [expr {$check eq "setup" ? "max" : "min"}]
 set targets {}
-if {[info exists env(WORST_TO)]} {
-  foreach pattern $env(WORST_TO) {
-    set found [concat [get_pins -quiet $pattern] [get_ports -quiet $pattern]]
-    if {[llength $found] == 0} {
+foreach {variable option} {WORST_FROM -from WORST_TO -to} {
+  if {![info exists env($variable)]} {
+    continue
+  }
+  set found {}
+  foreach pattern $env($variable) {
+    set objects [concat [get_pins -quiet $pattern] [get_ports -quiet $pattern]]
+    if {[llength $objects] == 0} {
       error "worst: $pattern names no pin or port"
     }
-    lappend targets {*}$found
+    lappend found {*}$objects
   }
-  set targets [list -to $targets]
+  lappend targets $option $found
 }
 tee -quiet -variable text [list report_checks -path_delay $delay -group_path_count $count -endpoint_path_count 1 \
   -sort_by_slack -fields {input_pin} -digits 3 {*}$targets]
