@@ -25,5 +25,21 @@ for {set index 0} {$index < 5} {incr index} {
 }
 puts "late_axi_tree: five delay cells at the root of axi_clk"
 
+# Drop the routed wires of the nets around the delay cells, which no longer end on their pins
+set dropped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match late_axi_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr dropped
+    }
+  }
+}
+puts "late_axi_tree: $dropped routed wires dropped"
+
 write_def $target
 puts "late_axi_tree: wrote $target"
