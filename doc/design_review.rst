@@ -198,3 +198,93 @@ and the first access after a reset.
        again. Fill, the slice check and sign-off follow the last route.
      - The ECO's routing and LVS checks, hold in both modes at the fast
        corner, and ``make check-slices`` on its final layout (runs/013)
+
+Review of the release 1.2 speed grade
+-------------------------------------
+
+The plan for the 100 MHz speed grade of release 1.2, a new layout of release
+1.1's function in release 1.0's footprint, was reviewed with its locked
+limits and release 1.0's measured slacks, with failures looked for against
+the budgets and at mode changes. The review found sound the bank read's
+deficit at 10.0 ns (-0.18 ns), hold at the capture rows with the offset,
+every port budget at 10.0 ns, both crossing directions with the ``axi_clk``
+lag, shift mode, the macros' pulse width, the outline and every locked
+limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 35 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A delay cell placed on a capture row's leaf net drives the leaf's
+       eight flops (34 to 51 fF) itself and gives 145 to 220 ps of clock
+       slew at the typical corner, over sign-off's limit of 150 ps.
+     - serious
+     - The delay cells stand ahead of each capture row's leaf buffer, which
+       still drives the flops.
+     - Clock slew in the grade's sign-off. ``make report-clocks``, which
+       reads the slew at every clock pin in both modes at the slow, typical
+       and fast corners and holds registers, memories and clock gates to
+       150 ps, and ``make report-clocks-slew-fails``, which turns one
+       capture leaf buffer into a delay cell and must fail
+   * - G2
+     - ``u_cap3.cap_q[28]`` ends chain 5 in release 1.0 and drives
+       ``scan_out[5]``, so in functional mode it is a port register. Its
+       clock already sits 0.042 ns above the mean, and an offset of 0.60 ns
+       puts it 0.62 ns off, past the port skew limit of 0.5 ns.
+     - moderate
+     - No capture flop may end a chain. The stitch step turns each chain's
+       loop until both its ends are other flops. The offset is derived with
+       its lower bound of 0.19 ns.
+     - Port skew in the grade's sign-off, and the scan flush through every
+       chain (``make check-scan``) on the grade's final layout
+   * - G3
+     - The capture rows also feed both lanes' ``op_sum_q`` through the half
+       select (+5.75 ns at 11.43 ns), not only the old-word register and the
+       scan chain.
+     - minor
+     - The plan names the path among the rows' loads. The offset still
+       costs it no setup.
+     - The capture rows' fan-out slack with and without the offset, in the
+       grade's run records (runs/014 to runs/016)
+   * - G4
+     - The fixed outline leaves 2.6% of cell area (about 18,000 um2) under
+       the floorplan check's 55%, and synthesis for 10.0 ns, sizing and the
+       offset's cells all draw on it.
+     - minor
+     - The budget is stated. Synthesis keeps release 1.0's settings, and the
+       grade's run records (runs/014 to runs/016) give the area at each
+       stage.
+     - Utilization in ``make check-floorplan`` on the grade's layouts, and
+       the grade's sign-off goal of at most 732,700 um2 of cells
+   * - G5
+     - The plan places the subpixel unit beside the minimum to close its
+       path, but release 1.0's settings already place it there, so that
+       lever is spent.
+     - minor
+     - The subpixel path is closed by synthesis for 10.0 ns, sizing and
+       repair.
+     - Setup slack at the slow corner in the grade's sign-off, and the worst
+       paths in the grade's run records (runs/014 to runs/016)
+   * - G6
+     - The memory input margins are quoted at 11.43 ns (6.7 and 2.8 ns). At
+       10.0 ns they are 5.25 ns at the bank macros and 1.39 ns at the
+       reference macros.
+     - minor
+     - Corrected.
+     - None needed
+   * - G7
+     - Sign-off's frozen comparison of pins skips supply pins, so the
+       TopMetal1 supply pins of the footprint would be held equal only
+       because the grid script is shared.
+     - minor
+     - A check of the project's own compares the grade's LEF with release
+       1.0's, supply pins included.
+     - ``make check-footprint``, which ``make grade-signoff`` runs, and
+       ``make check-footprint-fails``, in which a LEF with one pin moved and
+       one with a VDD strap moved must each fail

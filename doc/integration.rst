@@ -2,12 +2,13 @@ Integration notes
 =================
 
 The PDA is a flat hard macro on IHP SG13G2 with two synchronous clocks, a
-core clock ``clk`` at 87.5 MHz and its divide-by-two ``axi_clk``. In run 012
-its outline is 2,361.12 x 1,481.76 um. It routes its signals on Metal2 to
-Metal5, carries its supply on Metal5 and TopMetal1, and leaves TopMetal2 to
-you. What the block does at its ports and registers is given in the interface
-specification (PDA interface), and how it is built in the design plan (PDA
-design plan).
+core clock ``clk`` and its divide-by-two ``axi_clk``. ``clk`` runs at
+87.5 MHz in releases 1.0 and 1.1 and at 100 MHz in release 1.2, the block's
+second speed grade. The outline is 2,361.12 x 1,481.76 um in every release.
+The block routes its signals on Metal2 to Metal5, carries its supply on
+Metal5 and TopMetal1, and leaves TopMetal2 to you. What the block does at its
+ports and registers is given in the interface specification (PDA interface),
+and how it is built in the design plan (PDA design plan).
 
 Release 1.1
 -----------
@@ -28,11 +29,100 @@ release 1.0's routed database, so for the chip:
 - The views of release 1.1 come from the ECO's database, in
   build/pda_eco1/final, with the same file names.
 
+Release 1.2: the 100 MHz grade
+------------------------------
+
+Release 1.2 is a second speed grade of the block, with ``clk`` at 100 MHz
+(10.0 ns). It has the function of release 1.1 and the footprint of release
+1.0, so your floorplan can take either grade in the same place. The grade is
+a new layout, made by the same flow scripts from release 1.1's RTL with
+settings and functional constraints of its own. Releases 1.0 and 1.1 are
+built and signed off as before. What differs at the ports is given in the
+interface specification (PDA interface, Speed grades).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
+   * - Speed grade
+     - 87.5 MHz
+     - 87.5 MHz
+     - 100 MHz
+   * - ``clk``, ``axi_clk``
+     - 11.43 ns, 22.86 ns
+     - 11.43 ns, 22.86 ns
+     - 10.0 ns, 20.0 ns
+   * - AXI responses
+     - OKAY only
+     - OKAY and SLVERR
+     - OKAY and SLVERR
+   * - Views
+     - build/pda/final
+     - build/pda_eco1/final
+     - build/pda_100/final
+   * - Views built by
+     - ``make signoff``
+     - ``make eco-final``
+     - ``make grade-final``
+   * - Signed off by
+     - ``make signoff``
+     - ``make eco-signoff``, which ``make signoff`` also runs
+     - ``make grade-signoff``
+   * - Sign-off configuration
+     - signoff/pda.toml
+     - signoff/pda_eco1.toml
+     - signoff/pda_100.toml
+
+Each folder holds the views listed under Views, with the same file names.
+Take all the views of a chip from one folder.
+
+In both grades ``axi_clk`` is the divide-by-two of ``clk`` and lags it by 0
+to 0.5 ns at the ports, and scan shift runs at 40 ns on both clock ports. The
+budgets of the streams keep their values in nanoseconds, and the AXI4-Lite
+budgets are half the AXI period, 10.0 ns in the 100 MHz grade. The corners,
+the on-chip variation and the clock uncertainties are those of release 1.0.
+
+The grade keeps release 1.0's outline, its pins with their order, layers and
+positions, and its supply straps. Its LEF abstract therefore has release
+1.0's footprint, and the tables under Pins and Supply hold for it. The pins
+are copied from release 1.0's final layout, and ``make check-footprint``,
+which ``make grade-signoff`` runs, compares the grade's LEF with release
+1.0's pin by pin and shape by shape, supply pins included.
+
+The grade's ``clk`` tree holds one planned offset. Each bank's capture row
+(``u_accum.u_cap0`` to ``u_accum.u_cap3``, 48 flip-flops each, 192 in all)
+is clocked later than its bank macro, because a read of the bank with its
+wire, derate and uncertainty takes more than the 10.0 ns period. Two
+sg13g2_dlygate4sd1_1 delay cells stand ahead of each leaf buffer of a
+capture row and add about 0.38 ns at the slow corner. The leaf buffers still
+drive the flip-flops, so the clock slew at the rows stays low. The offset is
+part of the block's clock tree and is inside every view, because the
+netlist, the parasitics, the timing models and the abstract are written from
+the final layout. Your tree ends at the ``clk`` port and must not try to
+balance the offset away. No capture flip-flop ends a scan chain, so none of
+them is a port register.
+
+The grade has release 1.1's 6,464 scan flip-flops on eight chains of the same
+lengths (Scan). Its synthesis and stitching are its own, so generate its
+test patterns from its own netlist.
+
+The tracker's latency is 10 ``clk`` cycles in both grades, from the patch's
+last pixel at the input pins to the shift at the output pins. That is
+114.3 ns at 87.5 MHz and 100 ns at 100 MHz. The loop compensation of the
+mirror controller assumes this delay, so it must be set for the grade that
+the chip carries.
+
 Views
 -----
 
-``make signoff`` builds every view from a clean checkout into build/pda/final.
-The views of run 012 are the signed-off ones.
+``make signoff`` builds the views of releases 1.0 and 1.1 from a clean
+checkout, and ``make grade-final`` those of release 1.2, each release in a
+folder of its own (Release 1.2: the 100 MHz grade). Release 1.0's are in
+build/pda/final, and the views of run 012 are its signed-off ones.
 
 .. list-table::
    :header-rows: 1
@@ -62,8 +152,9 @@ plus the mean clock arrival at the block's registers for an input, minus it
 for an output. One file holds one number a delay, so its ``-max`` values use
 the slow corner's mean arrival and its ``-min`` values the fast corner's.
 Read a file at the slow corner for setup and at the fast corner for hold. At
-the other pairings shift each delay by the difference of the mean arrivals in
-the clock table below. The files keep the ``axi_clk`` lag window as its source
+the other pairings shift each delay by the difference of the mean arrivals,
+which each file states in a comment (for release 1.0 they are also in the
+clock table below). The files keep the ``axi_clk`` lag window as its source
 latency, the case analysis of their mode, and the reason of each exception as
 a comment.
 
@@ -74,7 +165,8 @@ you derate any other, and add no margin of your own to its arcs.
 Clocks
 ------
 
-``clk`` runs at 87.5 MHz (11.43 ns). ``axi_clk`` must come from a divider in
+``clk`` runs at 87.5 MHz (11.43 ns) in releases 1.0 and 1.1, and at
+100 MHz (10.0 ns) in release 1.2. ``axi_clk`` must come from a divider in
 the chip's clock generator that divides ``clk`` by two, so that ``axi_clk``
 rises with every other rising edge of ``clk``. At the ports of the block,
 each rising edge of ``axi_clk`` must follow the rising edge of ``clk`` that
@@ -106,9 +198,9 @@ the source latency, because your generated clock replaces them.
 
 The two trees inside the block are balanced to each other, so a chip that
 keeps the ports within the window needs no further balancing. The insertion
-delays of run 012 are given below. They are measured from the ports with no
-source latency, each corner on its own parasitics, and the means are the
-arrivals that the constraint files hold.
+delays of run 012 (release 1.0) are given below. They are measured from the
+ports with no source latency, each corner on its own parasitics, and the
+means are the arrivals that the constraint files hold.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +224,10 @@ arrivals that the constraint files hold.
 These figures rest on the parasitics that the block hands off. The sign-off
 extracts the layout again for its own checks, and its mean arrivals of
 ``clk`` are 0.04 to 0.05 ns later (1.487 ns slow, 0.645 ns fast).
+
+The 100 MHz grade has a tree of its own, which includes the capture rows'
+offset (Release 1.2: the 100 MHz grade), and its constraint files hold its
+own mean arrivals.
 
 Resets
 ------
@@ -172,10 +268,11 @@ block.
 Pins
 ----
 
-The table below is read from the final layout of run 012. Positions are pin
-centres in um from the south-west corner of the outline, measured along the
-edge: x on the north and south edges, y on the west and east edges. Every
-signal pin is 0.20 um wide and 0.72 um deep.
+The table below is read from the final layout of run 012, and releases 1.1
+and 1.2 keep the same pins. Positions are pin centres in um from the
+south-west corner of the outline, measured along the edge: x on the north and
+south edges, y on the west and east edges. Every signal pin is 0.20 um wide
+and 0.72 um deep.
 
 .. list-table::
    :header-rows: 1
@@ -363,8 +460,8 @@ Supply
 The supply pins ``VDD`` and ``VSS`` are TopMetal1 straps, 2.20 um wide,
 running north to south. Join them from TopMetal2, which the block leaves
 free, with vias on every strap. The array supply of the memories is joined
-to ``VDD`` inside the block, so there is one supply pair. The straps of
-run 012, as the abstract gives them, are these:
+to ``VDD`` inside the block, so there is one supply pair. Every release
+keeps the straps of run 012, which the abstract gives as follows:
 
 .. list-table::
    :header-rows: 1
@@ -383,9 +480,9 @@ run 012, as the abstract gives them, are these:
        181.44, from y = 7.34 to 1,474.42. The four westernmost and the
        easternmost reach from y = 6.93 to 1,474.83.
 
-On the workload of the testbench, run 012 gives 24.99 mW at the typical
-corner (1.2 V, 25 C). That is an average current of 20.8 mA in each rail,
-entering on ``VDD`` and leaving on ``VSS``.
+On the workload of the testbench, run 012 (87.5 MHz) gives 24.99 mW at the
+typical corner (1.2 V, 25 C). That is an average current of 20.8 mA in each
+rail, entering on ``VDD`` and leaving on ``VSS``.
 
 The static IR-drop limit is 3% of 1.2 V (36 mV) on each rail for the block
 and the chip together, because the drop in the chip's grid adds to the drop
@@ -407,6 +504,9 @@ and piece listed above.
    * - ``VSS``
      - 0.338% (4.06 mV)
      - 2.662% (31.94 mV)
+
+The 100 MHz grade draws more current, so its drop inside the block is larger
+and the share left to the chip smaller. The README gives the grade's drop.
 
 Memories
 --------
@@ -452,10 +552,11 @@ block. TopMetal2 over the block is entirely yours.
 
 The parasitics and Liberty views of the block leave fill out. The extra
 capacitance of your fill must fit in the timing margin of the block. In
-run 012 that is a setup slack of +1.254 ns at the slow corner in functional
-mode, and a hold slack of +0.125 ns at the fast corner. To confirm it,
-extract the block with your fill in place and time it again from the netlist
-and the functional constraints.
+run 012 (release 1.0) that is a setup slack of +1.254 ns at the slow corner in
+functional mode, and a hold slack of +0.125 ns at the fast corner. The margin
+of the 100 MHz grade is its own slack, which the README gives. To confirm the
+margin, extract the block with your fill in place and time it again from the
+netlist and the functional constraints.
 
 Scan
 ----
@@ -483,7 +584,8 @@ the same numbers.
      - 701
 
 The 6,463 flip-flops of run 012 lie on the chains, and the longest chain
-takes 824 shift cycles (32.96 us at 40 ns) to load.
+takes 824 shift cycles (32.96 us at 40 ns) to load. Releases 1.1 and 1.2
+have one more flip-flop on chain 7 (702), 6,464 in all.
 
 For shift, drive both clock ports at 40 ns (25 MHz), in phase, with
 ``axi_clk`` in the same 0 to 0.5 ns window after ``clk`` as in functional

@@ -13,9 +13,45 @@ Conventions
 
 Every port is sampled or driven on the rising edge of its clock. A transfer on
 a valid/ready link takes place in a cycle in which both valid and ready are
-high at the clock edge. Cycle counts are in ``clk`` cycles (11.43 ns) unless
-they say otherwise. Numbers are unsigned unless they say signed, and signed
-numbers are in two's complement.
+high at the clock edge. Cycle counts are in ``clk`` cycles unless they say
+otherwise, and they hold in both speed grades. Numbers are unsigned unless
+they say signed, and signed numbers are in two's complement.
+
+Speed grades
+------------
+
+The block is made in two speed grades, and both have the function that this
+page specifies. Releases 1.0 and 1.1 are the 87.5 MHz grade, and release 1.2
+is the 100 MHz grade. Release 1.0 differs from the later releases only in
+its AXI responses (AXI4-Lite slave).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 87.5 MHz grade
+     - 100 MHz grade
+   * - ``clk`` period
+     - 11.43 ns
+     - 10.0 ns
+   * - ``axi_clk`` period
+     - 22.86 ns (43.75 MHz)
+     - 20.0 ns (50 MHz)
+   * - Tracker latency of 10 cycles
+     - 114.3 ns
+     - 100 ns
+
+The lag of ``axi_clk`` behind ``clk`` (0 to 0.5 ns), the shift clock (40 ns)
+and every count of cycles, such as the demodulation time of a map and the
+minimum length of a reset, are the same in both grades. The budgets of the
+streams are times taken by the neighbours' logic, which does not get faster
+with the clock. They keep their nanoseconds and leave the block less of the
+period (2.6 ns instead of 4.0 at the pixel input). The AXI4-Lite budgets, and
+those of the scan ports in functional mode, are half their clock's period and
+scale with it (Port timing). The detector's gap between accumulations is a
+time as well, so the upper bound of ``IDLE`` in cycles grows with the clock
+(Detector stream and accumulation). Nothing else at the ports differs.
 
 Ports
 -----
@@ -33,7 +69,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 87.5 MHz.
+     - Core clock, 87.5 MHz or 100 MHz by speed grade.
    * - ``rst_n``
      - in
      - 1
@@ -43,7 +79,7 @@ Ports
      - in
      - 1
      -
-     - AXI clock, 43.75 MHz, the divide-by-two of ``clk``. It rises with
+     - AXI clock, the divide-by-two of ``clk``. It rises with
        every other rising edge of ``clk``, 0 to 0.5 ns after it at the ports.
    * - ``axi_rst_n``
      - in
@@ -185,30 +221,56 @@ Port timing
 
    * - Ports
      - Clock
-     - Input delay
-     - Output delay
+     - Input delay, 87.5 MHz
+     - Output delay, 87.5 MHz
+     - Input delay, 100 MHz
+     - Output delay, 100 MHz
    * - ``pix_*``
      - clk
+     - 7.4 ns
+     - 7.4 ns
      - 7.4 ns
      - 7.4 ns
    * - ``trk_*``
      - clk
      - 4.6 ns
      -
+     - 4.6 ns
+     -
    * - ``stokes_*``
      - clk
+     - 5.1 ns
+     - 5.1 ns
      - 5.1 ns
      - 5.1 ns
    * - ``mir_*``
      - clk
      -
      - 4.6 ns
+     -
+     - 4.6 ns
    * - ``s_axi_*``
      - axi_clk
      - 11.43 ns
      - 11.43 ns
+     - 10.0 ns
+     - 10.0 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]`` (functional mode)
+     - clk
+     - 5.715 ns
+     - 5.715 ns
+     - 5.0 ns
+     - 5.0 ns
+   * - ``scan_in[7]``, ``scan_out[7]`` (functional mode)
+     - axi_clk
+     - 11.43 ns
+     - 11.43 ns
+     - 10.0 ns
+     - 10.0 ns
    * - ``scan_*`` (shift mode)
      - clk or axi_clk at 40 ns
+     - 20 ns
+     - 20 ns
      - 20 ns
      - 20 ns
 
@@ -255,9 +317,10 @@ The accumulation has three states, seen in ``STATUS``:
 
 An accumulation boundary is either an idle gap or a start command. An idle gap
 is ``IDLE`` consecutive cycles in which no pixel is transferred while
-``pix_ready`` is high. The detector's gap between accumulations is 0.5 ms
-(43,750 cycles), so ``IDLE`` must lie between the longest pause inside an
-accumulation and 43,750. A boundary is needed only in ``ALIGN``, where no
+``pix_ready`` is high. The detector's gap between accumulations is 0.5 ms,
+which is 43,750 cycles in the 87.5 MHz grade and 50,000 in the 100 MHz
+grade, so ``IDLE`` must lie between the longest pause inside an accumulation
+and the gap. A boundary is needed only in ``ALIGN``, where no
 map is being read, and the accumulation after a map starts empty, so the
 demodulation time does not count against it. ``CMD.START`` is a boundary at
 once.
