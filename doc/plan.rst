@@ -494,3 +494,98 @@ by sign-off.
 The old logic of ``s_axi_bresp[1]``'s next state is left in place without
 a load, since the ECO removes no placed cell. The next ECO reuses the stage
 with a definition file and a patch of its own.
+
+Release 1.2: 100 MHz speed grade
+--------------------------------
+
+Release 1.2 is a second speed grade of the block, for chips that run the
+instrument processor at 100 MHz. It has release 1.1's function and release
+1.0's outline, pins, pin order and supply pins, so a chip can take either
+grade in one place. It is a new layout of release 1.1's patched RTL, made by
+the same flow scripts in build/pda_100. The RTL, the testbench and the cases
+are those of release 1.1, and only the layout reaches the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 87.5 MHz grade (releases 1.0, 1.1)
+     - 100 MHz grade (release 1.2)
+   * - Design description, sign-off configuration
+     - design.json, eco/pda_eco1.json; signoff/pda.toml, signoff/pda_eco1.toml
+     - pda_100.json; signoff/pda_100.toml
+   * - Functional constraints
+     - constraints/func.sdc
+     - constraints/func_100.sdc
+   * - Layout settings
+     - flow/settings.tcl
+     - flow/settings.tcl, then flow/settings_100.tcl
+   * - ``clk``, ``axi_clk``, scan shift
+     - 11.43 ns, 22.86 ns, 40 ns
+     - 10.0 ns, 20.0 ns, 40 ns
+
+The port budgets, corners, derates and uncertainties are release 1.0's
+(PDA interface, Speed grades). Synthesis of the patched RTL runs with
+release 1.0's script and settings against the 10.0 ns constraints. The
+grade's settings change four things, each for a reason given in the file: no
+capture flop may end a scan chain, the minimum's band keeps a density of 70%,
+global routing takes back the Metal3 and Metal5 reserves at the channel's
+mouth, and delay cells clock the capture rows late. Its pins are copied from
+release 1.0's final layout, because the pin placer chooses positions within
+each stretch of edge from the netlist. In the layout's functional session,
+where ``scan_en`` is left free, ``scan_en`` takes the whole period, since the
+tester changes it only between shift and capture.
+
+Capture-row offset
+~~~~~~~~~~~~~~~~~~
+
+The bank read sets the clock. On release 1.0's final layout, a read into a
+capture row takes 10.17 ns with its wire, derate and uncertainty, which left
+1.259 ns at 11.43 ns and misses 10.0 ns by about 0.18 ns when the row is
+clocked with its macro. Each capture row is therefore clocked later than its
+macro by an offset :math:`d`. Setup sees the capture clock at its early
+derate of 0.95, so the read gains :math:`0.95\,d`, and
+
+.. math::
+
+   d \geq \frac{0.18}{0.95} \approx 0.19\ \text{ns}.
+
+The offset costs little elsewhere. Hold at the rows is covered by the
+macro's clock-to-output of 3.35 ns at the fast corner. The rows feed the
+read-modify-write's old-word register (about 6.6 ns of slack at 10.0 ns),
+both lanes' ``op_sum_q`` through the half select (about 4.3 ns) and the scan
+chain, so each loses :math:`d` from a wide margin. Hold on the scan paths
+into the rows grows by :math:`d` and is repaired with the rest. A capture
+flop at the end of a chain would drive ``scan_out`` and count as a port
+register, whose clock must stay within 0.5 ns of the mean. The stitch step
+therefore turns each chain's loop until neither end is a capture flop, and
+no upper bound comes from the ports.
+
+The plan was about 0.3 ns. The tree builder ignores clock latencies set on
+pins, so the offset is built after the tree by flow/offset.tcl, which finds
+each capture row's leaf buffers by query and puts delay cells ahead of them.
+The leaf buffers still drive the eight flops of each leaf, because a delay
+cell that drove them itself would give 145 to 220 ps of slew at the typical
+corner. One sg13g2_dlygate4sd1_1 adds 0.19 ns at the slow corner, the bound
+itself, and left the read 0.04 ns after the tree. Two in series add
+0.38 ns, which is the grade's offset.
+
+Area
+~~~~
+
+The outline is fixed. Release 1.0 has 714,050 um2 of standard cells, 53.6%
+of the core less the memories, and the floorplan check allows 55%, about
+732,700 um2. Synthesis for 10.0 ns, sizing, the offset's delay cells and any
+hold cells together may add at most about 18,000 um2 (2.6%). The grade's
+sign-off holds the cell area to 732,700 um2 as a goal, and its run records
+give the area at each stage.
+
+Paths with little margin
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 10.0 ns release 1.0's layout would also miss the tracker's subpixel stage
+(-0.04 ns) and would leave the lanes' first stage and the Stokes sum under
+0.3 ns. The subpixel unit already stands beside the minimum, so these paths
+are closed by synthesis for 10.0 ns and by repair, with no further offset.
+Every other class has at least 0.5 ns at 10.0 ns, the memories' inputs
+5.25 ns (banks) and 1.39 ns (references).
