@@ -10,7 +10,7 @@ GRADE_SIGNOFF_LOG := $(BUILD)/signoff-pda_100.log
 GRADE_MAKE = $(MAKE) --no-print-directory LAYOUT=$(GRADE) SYNTH_DIR=$(GRADE)/synth NETLIST=$(GRADE)/synth/$(DESIGN_TOP).v \
 	DESIGN_JSON=$(GRADE_DESIGN) FUNC_SDC=$(GRADE_SDC) GRADE_SETTINGS=$(GRADE_SETTINGS_FILE) PIN_REFERENCE=$(FINAL)/$(DESIGN_TOP).def
 
-.PHONY: grade-synth grade-place grade-cts grade-route grade-final grade-signoff grade-own-checks grade-worst-paths \
+.PHONY: grade-synth grade-place grade-cts grade-route grade-final grade-signoff grade-own-checks grade-worst-paths grade-picture \
 	check-footprint check-footprint-fails
 
 # Synthesis of the patched copy for the grade's clocks
@@ -46,3 +46,15 @@ grade-signoff: grade-final $(FINAL)/$(DESIGN_TOP).lef
 # The grade's own checks add the comparison of its footprint with release 1.0's
 grade-own-checks: grade-final $(FINAL)/$(DESIGN_TOP).lef
 	@$(GRADE_MAKE) own-checks OWN_CHECKS="$(OWN_CHECKS) check-footprint" FOOTPRINT_REFERENCE=$(FINAL)/$(DESIGN_TOP).lef
+
+# Picture of the grade's routed layout for its run record
+GRADE_PICTURE := runs/016-grade-layout.png
+
+grade-picture: grade-final
+	@$(MAKE) --no-print-directory $(GRADE_PICTURE)
+
+$(GRADE_PICTURE): $(GRADE)/final/$(DESIGN_TOP).def flow/picture.tcl
+	@echo "pictures: $@"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=3.5 \
+		$(OPENROAD) -no_splash -exit flow/picture.tcl >$(GRADE)/logs/picture_routed.log 2>&1 || \
+		{ tail -20 $(GRADE)/logs/picture_routed.log; exit 1; }
