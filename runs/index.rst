@@ -144,3 +144,30 @@ Slack is at the slow corner for setup and at the fast corner for hold, with
      - 0
      - 30,927
      - 714,482
+   * - 014-grade-first-layout
+     - 100 MHz grade, global route; overflow at the channel's mouth
+     - 0.038 (after the tree)
+     - 0
+     - 0.100
+     - 5
+     - 
+     - 31,101
+     - 716,637
+   * - 015-grade-capture-offset
+     - 100 MHz grade, routed with no offset and with two delay cells
+     - 0.266
+     - 0
+     - 0.115
+     - 0
+     - 0
+     - 31,101
+     - 718,100
+   * - 016-grade-closure
+     - 100 MHz grade, whole sign-off
+     - 0.259
+     - 0
+     - 0.116
+     - 0
+     - 0
+     - 31,101
+     - 718,100

@@ -14,6 +14,21 @@ pda,setup_slack_ns,1.25393
 pda,synth_cells,30844
 pda,timed_endpoints,34148
 pda,wire_length_um,2.43597e+06
+pda_100,bench_demod_cycles,32767
+pda_100,bench_tracker_latency,10
+pda_100,cell_area_um2,718100
+pda_100,core_area_um2,3.44039e+06
+pda_100,die_area_um2,3.49861e+06
+pda_100,excepted_endpoints,7624
+pda_100,exceptions,8
+pda_100,hold_slack_ns,0.115562
+pda_100,max_delays_ns,25
+pda_100,period_ns,10
+pda_100,power_mw,28.5883
+pda_100,setup_slack_ns,0.258608
+pda_100,synth_cells,31101
+pda_100,timed_endpoints,34156
+pda_100,wire_length_um,2.46036e+06
 pda_eco1,bench_demod_cycles,32767
 pda_eco1,bench_tracker_latency,10
 pda_eco1,cell_area_um2,714482
