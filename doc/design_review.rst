@@ -250,16 +250,16 @@ limit.
      - minor
      - The plan names the path among the rows' loads. The offset still
        costs it no setup.
-     - The capture rows' fan-out slack with and without the offset, in the
-       grade's run records (runs/014 to runs/016)
+     - The capture rows' fan-out slack with and without the offset
+       (runs/015-grade-capture-offset.rst)
    * - G4
      - The fixed outline leaves 2.6% of cell area (about 18,000 um2) under
        the floorplan check's 55%, and synthesis for 10.0 ns, sizing and the
        offset's cells all draw on it.
      - minor
      - The budget is stated. Synthesis keeps release 1.0's settings, and the
-       grade's run records (runs/014 to runs/016) give the area at each
-       stage.
+       grade's closure record (runs/016-grade-closure.rst) gives the area at
+       each stage.
      - Utilization in ``make check-floorplan`` on the grade's layouts, and
        the grade's sign-off goal of at most 732,700 um2 of cells
    * - G5
@@ -270,7 +270,8 @@ limit.
      - The subpixel path is closed by synthesis for 10.0 ns, sizing and
        repair.
      - Setup slack at the slow corner in the grade's sign-off, and the worst
-       paths in the grade's run records (runs/014 to runs/016)
+       paths by class in runs/014-grade-first-layout.rst and
+       runs/016-grade-closure.rst
    * - G6
      - The memory input margins are quoted at 11.43 ns (6.7 and 2.8 ns). At
        10.0 ns they are 5.25 ns at the bank macros and 1.39 ns at the
