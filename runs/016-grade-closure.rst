@@ -209,3 +209,23 @@ The footprint check, the slice check (850 of 850), the scan flush through
 every chain, the four-state reset check, TopMetal2, the clock check at
 every corner and mode, the floorplan check and the views' read-back passed
 on the grade's final layout.
+
+The release bars followed from a clean checkout of commit 9c9920a, which
+adds only documents and runs/signoff.csv with the figures above, again with
+the three configurations side by side (36 minutes) and the same three final
+DEFs:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release (commit 9c9920a)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS pda_100: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pda: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pda_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   own-checks: 7 passed, 0 failed (release 1.0), 7 (release 1.1), 8 (the grade)
+
+``make check-footprint-fails`` on the grade's LEF fails both broken copies
+as it must: pix_valid mirrored to the east edge, and a VDD strap moved by
+5 um.
