@@ -66,15 +66,16 @@ Global route
 ------------
 
 The first global route overflowed by 5 tracks at the mouth of the channel,
-where the west strip meets it between ``u_bank0`` and the channel's top:
+where the west strip meets it between ``u_bank0`` and the channel's top
+(the tightest area from x 705.6 to 734.4 um and y 792 to 821 um, at 107% of
+its tracks):
 
 .. code-block:: text
 
-   [INFO GRT-9011] Tightest area (705.6, 792.0) (734.4, 820.8) um: 107% of what detailed routing can fill
    route: global route, overflow 5
    route: global route after repair, round 1, overflow 4
    route: thinning the cells around the gcell at (705.6000, 820.8000)
-   [ERROR DPL-0036] Detailed placement failed.
+   route.tcl: detailed placement failed on u_tracker.u_pe_24.acc_q[19] to acc_q[21]
 
 The overflowing edges were horizontal, and their nets were the tracker
 minimum's (``u_tracker.u_min.group_q[*]`` and its adder nets), the divider's

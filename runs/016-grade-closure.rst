@@ -16,7 +16,8 @@ ran on 8 threads.
      - Outcome
    * - First layout (runs/014)
      - 5
-     - thinning failed: its guide covered PE 24's slice (DPL-0036)
+     - thinning failed: its guide covered PE 24's slice, whose registers then
+       found no place
    * - Thinning kept off the bit slices (flow/route.tcl)
      - 5
      - 1 to 12 over seven rounds, no convergence
