@@ -549,6 +549,12 @@ its own row, and back-to-back accesses of any mix of offsets get one
 response each, in order. A response stays on the port, unchanged, until
 ``s_axi_bready`` or ``s_axi_rready`` takes it.
 
+The response outputs are held between responses as well. While
+``s_axi_bvalid`` is low, ``s_axi_bresp`` shows the last write response, and
+while ``s_axi_rvalid`` is low, ``s_axi_rresp`` and ``s_axi_rdata`` show the
+last read response. They change only when the next response of their channel
+is raised, or when ``axi_rst_n`` clears them (AXI slave in reset).
+
 Register map
 ~~~~~~~~~~~~
 
@@ -641,6 +647,16 @@ A write to ``CMD`` or ``ERROR`` is refused while the core is in reset. A write
 to ``CMD`` with APPLY set is refused while STATUS.APPLY_BUSY is high. Bits of
 ``CMD`` can be combined; APPLY acts before SWAP and START.
 
+A write takes only the bits of its register's fields and ignores every other
+bit of ``s_axi_wdata``, in the range check as well as in the value stored.
+This holds for ``NFRAMES``, ``PATCH`` (bits 15:10 and 31:26 lie outside COL
+and ROW), ``IDLE``, ``MATRIX``, ``CMD`` and ``ERROR``. A write of 0x21 to
+``NFRAMES``, for example, is accepted and stores 1, while a write of 0x20 is
+refused, because its field is 0. A configuration register reads 0 in every
+bit outside its fields, except ``MATRIX``, whose bits 31:18 repeat bit 17. A
+write to ``CMD`` or ``ERROR`` whose field bits are all 0 gets the response of
+any other write to that register and has no effect.
+
 Register reads of core status (``STATUS``, ``ERROR``, ``FRAMES``,
 ``DISCARDS``, ``MAPS``, ``TRK_RESULT``) show the core's values about four AXI
 cycles late. A read in the first cycles after either reset may show the reset
@@ -732,17 +748,51 @@ cycles), so that the other domain's synchronizers see it.
        response registers are not reset by ``rst_n``: reads are answered
        while it is low, and writes get the responses of the AXI section.
    * - ``axi_rst_n``
-     - Clears the AXI slave: the transaction in progress and its response
-       (``s_axi_bresp`` and ``s_axi_rresp`` return to OKAY), and the command
-       path. ``s_axi_awready``, ``s_axi_wready``,
-       ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
-       while it is low. It changes nothing in the core and no configuration
-       register, and it produces no command.
+     - Clears the AXI slave: the accesses in progress, their responses and
+       the command path (AXI slave in reset). It changes nothing in the core
+       and no configuration register, and it produces no command.
 
 A reset of one domain never produces a command or an event in the other.
 After either reset, the first access may start in the first cycle after the
 release: the AXI slave accepts it, and a command is refused with SLVERR until
 CORE_READY is high.
+
+AXI slave in reset
+~~~~~~~~~~~~~~~~~~
+
+When ``axi_rst_n`` falls, the slave's outputs take the values below at once,
+without waiting for an edge of ``axi_clk``. They keep them while
+``axi_rst_n`` is low and after its release, until the event in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Outputs
+     - Value
+     - Held until
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
+     - 0
+     - The slave accepts an address or data after the release.
+   * - ``s_axi_bvalid``, ``s_axi_bresp``
+     - 0, OKAY
+     - The first write response after the release.
+   * - ``s_axi_rvalid``, ``s_axi_rresp``, ``s_axi_rdata``
+     - 0, OKAY, 0
+     - The first read response after the release.
+
+Every access whose response has not been taken when ``axi_rst_n`` falls is
+dropped, and no response of it is presented after the release. This holds
+for a response that waits on the port with ``s_axi_bready`` or
+``s_axi_rready`` low, for a read whose address has been accepted, and for a
+write of which only the address or only the data has been accepted. The
+slave forgets the half that it accepted, so a write after the release needs
+both its address and its data. A write to a configuration register takes
+effect at the edge at which its response is raised, so one whose response
+was waiting on the port has changed the register, and one cut earlier has
+not. The first access after the release gets its own response and data, as
+the AXI4-Lite slave section gives them.
 
 Scan
 ----
