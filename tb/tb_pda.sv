@@ -1114,11 +1114,18 @@ module tb_pda;
   bit r_waiting;
   logic [1:0] b_held;
   logic [33:0] r_held;
+  logic [1:0] b_shown = '0;
+  logic [33:0] r_shown = '0;
 
   always @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       if (checking && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
         fail("AXI slave accepts or responds while axi_rst_n is low");
+      if (checking && {s_axi_bresp, s_axi_rresp, s_axi_rdata} !== '0)
+        fail($sformatf("bresp %0d, rresp %0d, rdata %08h while axi_rst_n is low", s_axi_bresp, s_axi_rresp,
+                       s_axi_rdata));
+      b_shown = '0;
+      r_shown = '0;
       aw_count = 0;
       w_count = 0;
       b_count = 0;
@@ -1131,6 +1138,16 @@ module tb_pda;
         fail("write response changed before it was taken");
       if (r_waiting && (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} !== r_held))
         fail("read response changed before it was taken");
+
+      // Between responses, and after axi_rst_n until the first, the response outputs hold
+      if (!s_axi_bvalid && s_axi_bresp !== b_shown)
+        fail($sformatf("bresp changed from %0d to %0d with bvalid low", b_shown, s_axi_bresp));
+      if (!s_axi_rvalid && {s_axi_rresp, s_axi_rdata} !== r_shown)
+        fail($sformatf("rresp, rdata changed from %0d, %08h to %0d, %08h with rvalid low", r_shown[33:32],
+                       r_shown[31:0], s_axi_rresp, s_axi_rdata));
+      b_shown = s_axi_bresp;
+      r_shown = {s_axi_rresp, s_axi_rdata};
+
       if (s_axi_awvalid && s_axi_awready) aw_count++;
       if (s_axi_wvalid && s_axi_wready) w_count++;
       if (s_axi_arvalid && s_axi_arready) ar_count++;
@@ -1371,6 +1388,9 @@ module tb_pda;
       if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
         fail($sformatf("axi_rst_n low for 0.5 ns: awready %b, wready %b, arready %b, bvalid %b, rvalid %b",
                        s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+      if ({s_axi_bresp, s_axi_rresp, s_axi_rdata} !== '0)
+        fail($sformatf("axi_rst_n low for 0.5 ns: bresp %0d, rresp %0d, rdata %08h", s_axi_bresp, s_axi_rresp,
+                       s_axi_rdata));
     end
     #(period_ns * clocks - 0.5);
     if (core) rst_n = 1'b1;
