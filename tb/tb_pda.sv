@@ -1850,6 +1850,24 @@ module tb_pda;
     write_ok(ADDR_IDLE, 32'd65535);
     check_configuration("after edge values");
 
+    note("bits outside the fields");
+    write_ok(ADDR_MATRIX + 8'(4 * 15), 32'h5556_AAAA);
+    write_ok(ADDR_MATRIX, 32'hFFFD_5555);
+    write_ok(ADDR_NFRAMES, 32'hFFFF_FFE3);
+    write_ok(ADDR_PATCH, 32'hFC64_FCC8);
+    write_ok(ADDR_IDLE, 32'hFFFF_01F4);
+    check_configuration("after writes with bits outside the fields");
+    write_ok(ADDR_NFRAMES, 32'h0000_0021);
+    write_expect(ADDR_NFRAMES, 32'h0000_0020, SLVERR, "NFRAMES 0 with bit 5 set");
+    write_expect(ADDR_NFRAMES, 32'hFFFF_FFF1, SLVERR, "NFRAMES 17 with bits 31:5 set");
+    write_expect(ADDR_PATCH, 32'hFC64_FC01, SLVERR, "PATCH column 1 with bits outside the fields set");
+    write_expect(ADDR_PATCH, 32'hFC64_FFE7, SLVERR, "PATCH column 999 with bits outside the fields set");
+    write_expect(ADDR_PATCH, 32'hFC01_FCC8, SLVERR, "PATCH row 1 with bits outside the fields set");
+    write_expect(ADDR_PATCH, 32'hFFE7_FCC8, SLVERR, "PATCH row 999 with bits outside the fields set");
+    write_expect(ADDR_IDLE, 32'hFFFF_000F, SLVERR, "IDLE 15 with bits 31:16 set");
+    write_expect(ADDR_IDLE, 32'h0001_0000, SLVERR, "IDLE 0 with bit 16 set");
+    check_configuration("after refusals with bits outside the fields");
+
     note("read-only and unmapped writes");
     foreach (read_only[i]) begin
       read_value(8'(read_only[i]), value);
@@ -1869,6 +1887,8 @@ module tb_pda;
     check_errors("after stray pixels", 1'b0);
     write_ok(ADDR_ERROR, 32'h0000_001D);
     check_errors("after clearing other bits", 1'b0);
+    write_ok(ADDR_ERROR, 32'hFFFF_FFE0);
+    check_errors("after a write of bits above the field", 1'b0);
     write_ok(ADDR_ERROR, 32'h0000_0002);
     check_errors("after clearing STRAY", 1'b0);
     read_expect(ADDR_ERROR, 32'd0, 32'hFFFF_FFFF, "ERROR cleared");
@@ -1881,7 +1901,7 @@ module tb_pda;
     camera_random(0, 64);
     if (expected_error != (ERR_STRAY | ERR_REGION_CUT | ERR_SWAP_REFUSED)) fail("the model expected other error bits than STRAY, REGION_CUT and SWAP_REFUSED");
     check_errors("three bits set", 1'b0);
-    write_ok(ADDR_ERROR, ERR_REGION_CUT);
+    write_ok(ADDR_ERROR, 32'hFFFF_FFE0 | ERR_REGION_CUT);
     check_errors("after clearing REGION_CUT", 1'b0);
     write_ok(ADDR_ERROR, ERR_EARLY_SOF | ERR_GAP);
     check_errors("after clearing bits that are not set", 1'b0);
@@ -1902,6 +1922,15 @@ module tb_pda;
     wait_apply_done();
     idle_expect(resp == OKAY ? 900 : 300, "second apply");
     check_status("after applies");
+
+    note("command bits above the field");
+    write_ok(ADDR_CMD, 32'hFFFF_FFF8);
+    write_ok(ADDR_IDLE, 32'hFFFF_0100);
+    write_ok(ADDR_CMD, 32'hFFFF_FFF9);
+    write_expect(ADDR_CMD, 32'h0000_0009, SLVERR, "APPLY with bit 3 while APPLY_BUSY");
+    wait_apply_done();
+    idle_expect(256, "IDLE written with bits above its field");
+    check_status("after commands with bits above the field");
 
     note("random response stalls");
     bready_mode = 2;
