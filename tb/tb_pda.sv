@@ -2215,6 +2215,86 @@ module tb_pda;
     read_expect(8'h30, 32'd0, 32'hFFFF_FFFF, "unmapped address after a cut write");
     check_configuration("after the cut responses");
 
+    note("axi_rst_n with a refused write response waiting for bready");
+    bready_mode = 0;
+    axi_wait(2);
+    fork
+      reg_write(ADDR_NFRAMES, 32'h0000_0020, resp);
+      begin
+        wait (s_axi_bvalid);
+        @(posedge axi_clk);
+        #0.5;
+        if (s_axi_bvalid !== 1'b1 || s_axi_bresp !== 2'(SLVERR))
+          fail($sformatf("refused write response not held: bvalid %b, bresp %0d", s_axi_bvalid, s_axi_bresp));
+        reset_pulse(1'b0, 1'b1);
+      end
+    join
+    bready_mode = 1;
+    if (resp != LOST) fail($sformatf("refused write cut by axi_rst_n answered %0d", resp));
+    write_ok(ADDR_NFRAMES, 32'd6);
+    read_expect(ADDR_NFRAMES, 32'd6, 32'hFFFF_FFFF, "first write after a cut refused write");
+
+    // A configuration write takes effect when its response is raised, so the
+    // cut response leaves the new value in the register.
+    note("axi_rst_n with an IDLE write response waiting for bready");
+    bready_mode = 0;
+    axi_wait(2);
+    fork
+      reg_write(ADDR_IDLE, 32'd200, resp);
+      begin
+        wait (s_axi_bvalid);
+        @(posedge axi_clk);
+        #0.5;
+        reset_pulse(1'b0, 1'b1);
+      end
+    join
+    bready_mode = 1;
+    if (resp != LOST) fail($sformatf("IDLE write cut by axi_rst_n answered %0d", resp));
+    reg_idle = 200;
+    read_expect(ADDR_IDLE, 32'd200, 32'hFFFF_FFFF, "IDLE after its cut write response");
+
+    note("axi_rst_n with a write address accepted and its data not sent");
+    fork
+      axi_access(1'b1, ADDR_IDLE, 32'd400, resp, value, 4'hF, 0, 40);
+      begin
+        wait (s_axi_awvalid && s_axi_awready);
+        @(posedge axi_clk);
+        #0.5;
+        reset_pulse(1'b0, 1'b1);
+      end
+    join
+    if (resp != LOST) fail($sformatf("write without data cut by axi_rst_n answered %0d", resp));
+    write_ok(ADDR_PATCH, 32'h0010_0012);
+    read_expect(ADDR_PATCH, 32'h0010_0012, 32'hFFFF_FFFF, "first write after a cut write address");
+
+    note("axi_rst_n with write data accepted and its address not sent");
+    fork
+      axi_access(1'b1, ADDR_IDLE, 32'd400, resp, value, 4'hF, 40, 0);
+      begin
+        wait (s_axi_wvalid && s_axi_wready);
+        @(posedge axi_clk);
+        #0.5;
+        reset_pulse(1'b0, 1'b1);
+      end
+    join
+    if (resp != LOST) fail($sformatf("write without address cut by axi_rst_n answered %0d", resp));
+    write_ok(ADDR_NFRAMES, 32'd5);
+    read_expect(ADDR_NFRAMES, 32'd5, 32'hFFFF_FFFF, "first write after cut write data");
+
+    note("axi_rst_n with a read address accepted and its response not raised");
+    fork
+      reg_read(ADDR_ID, value, resp);
+      begin
+        wait (s_axi_arvalid && s_axi_arready);
+        @(posedge axi_clk);
+        #0.5;
+        reset_pulse(1'b0, 1'b1);
+      end
+    join
+    if (resp != LOST) fail($sformatf("read cut by axi_rst_n answered %0d", resp));
+    read_expect(ADDR_PATCH, 32'h0010_0012, 32'hFFFF_FFFF, "first read after a cut read address");
+    check_configuration("after the cut accesses");
+
     note("minimum-length axi_rst_n with a command just written");
     command(CMD_SWAP);
     reset_at_phase(1'b0, 1'b1, 1);
