@@ -128,10 +128,10 @@ index 3b0eb38..59edfa4 100644
 +        return AxiResponse(SLVERR, WRITE_IGNORED)
 +    return AxiResponse(OKAY, WRITE_TAKES_EFFECT)
 diff --git a/model/test_pda_model.py b/model/test_pda_model.py
-index 0d4fc8c..d5aa58a 100644
+index 0d4fc8c..755e75b 100644
 --- a/model/test_pda_model.py
 +++ b/model/test_pda_model.py
-@@ -320,11 +320,102 @@ def test_granulation_estimate(number, shift):
+@@ -320,11 +320,119 @@ def test_granulation_estimate(number, shift):
      assert abs(result.y / 16 - shift[1]) <= 0.2
  
  
@@ -207,6 +207,23 @@ index 0d4fc8c..d5aa58a 100644
 +    assert model.axi_response(model.WRITE, offset, data=data).resp == expected
 +
 +
++@pytest.mark.parametrize("offset, data, expected", [
++    (0x10, 0x21, model.OKAY), (0x10, 0xFFFFFFE3, model.OKAY), (0x10, 0x20, model.SLVERR),
++    (0x10, 0xFFFFFFF1, model.SLVERR),
++    (0x14, 0xFC64FCC8, model.OKAY), (0x14, 0xFC64FC01, model.SLVERR), (0x14, 0xFC64FFE7, model.SLVERR),
++    (0x14, 0xFC01FCC8, model.SLVERR), (0x14, 0xFFE7FCC8, model.SLVERR),
++    (0x18, 0xFFFF01F4, model.OKAY), (0x18, 0xFFFF000F, model.SLVERR), (0x18, 0x10000, model.SLVERR),
++    (0x40, 0x5556AAAA, model.OKAY), (0x04, 0xFFFFFFF8, model.OKAY), (0x0C, 0xFFFFFFE0, model.OKAY),
++])
++def test_bits_outside_fields(offset, data, expected):
++    assert model.axi_response(model.WRITE, offset, data=data).resp == expected
++
++
++def test_command_bits_above_the_field():
++    assert model.axi_response(model.WRITE, 0x04, apply_busy=True, data=0xFFFFFFF8).resp == model.OKAY
++    assert model.axi_response(model.WRITE, 0x04, apply_busy=True, data=0xFFFFFFF9).resp == model.SLVERR
++
++
 +def test_low_address_bits_ignored():
 +    for offset in model.WORD_OFFSETS:
 +        for kind in (model.READ, model.WRITE):
@@ -234,7 +251,7 @@ index 0d4fc8c..d5aa58a 100644
  ])
  def test_cases_are_current(name, build):
      path = os.path.join(gen_cases.CASES_DIR, name)
-@@ -376,3 +467,15 @@ def test_tracker_file_as_read():
+@@ -376,3 +484,15 @@ def test_tracker_file_as_read():
          assert max(block[:1568]) <= 4095
          word = model.result_word(model.track(block[:784], block[784:1568]))
          assert block[1568] == word and word & 0x30000 == 0x10000
@@ -330,7 +347,7 @@ index 4e5426c..43ff404 100644
  
  endmodule
 diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
-index 9dfeba2..a16ca54 100644
+index 89ae48d..9a28e8f 100644
 --- a/tb/tb_pda.sv
 +++ b/tb/tb_pda.sv
 @@ -37,6 +37,7 @@ module tb_pda;
@@ -476,47 +493,17 @@ index 9dfeba2..a16ca54 100644
      end else begin
        case (master_state)
          0: if (master_pending) begin
-@@ -1114,11 +1229,17 @@ module tb_pda;
-   bit r_waiting;
-   logic [1:0] b_held;
-   logic [33:0] r_held;
-+  bit b_cleared;
-+  bit r_cleared;
- 
-   always @(posedge axi_clk) begin
-     if (!axi_rst_n) begin
-       if (checking && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
-         fail("AXI slave accepts or responds while axi_rst_n is low");
-+      if (checking && (s_axi_bresp !== 2'(OKAY) || s_axi_rresp !== 2'(OKAY)))
-+        fail($sformatf("bresp %0d, rresp %0d while axi_rst_n is low", s_axi_bresp, s_axi_rresp));
-+      b_cleared = 1'b1;
-+      r_cleared = 1'b1;
-       aw_count = 0;
-       w_count = 0;
-       b_count = 0;
-@@ -1127,6 +1248,21 @@ module tb_pda;
+@@ -1134,6 +1249,9 @@ module tb_pda;
        b_waiting = 1'b0;
        r_waiting = 1'b0;
      end else if (checking) begin
 +      if (s_axi_bresp[0] !== 1'b0 || s_axi_rresp[0] !== 1'b0)
 +        fail($sformatf("response bit 0 set: bresp %b, rresp %b", s_axi_bresp, s_axi_rresp));
 +
-+      // Both response ports stay OKAY after axi_rst_n until their first response
-+      if (b_cleared && !s_axi_bvalid && s_axi_bresp !== 2'(OKAY)) begin
-+        fail($sformatf("bresp %0d after axi_rst_n before any write response", s_axi_bresp));
-+        b_cleared = 1'b0;
-+      end
-+      if (r_cleared && !s_axi_rvalid && s_axi_rresp !== 2'(OKAY)) begin
-+        fail($sformatf("rresp %0d after axi_rst_n before any read response", s_axi_rresp));
-+        r_cleared = 1'b0;
-+      end
-+      if (s_axi_bvalid) b_cleared = 1'b0;
-+      if (s_axi_rvalid) r_cleared = 1'b0;
-+
        if (b_waiting && (!s_axi_bvalid || s_axi_bresp !== b_held))
          fail("write response changed before it was taken");
        if (r_waiting && (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} !== r_held))
-@@ -1200,6 +1336,15 @@ module tb_pda;
+@@ -1217,6 +1335,15 @@ module tb_pda;
        fail($sformatf("%s: %02h reads %08h, expected %08h (mask %08h)", what, address, data, expected, mask));
    endtask
  
@@ -532,16 +519,7 @@ index 9dfeba2..a16ca54 100644
    task automatic axi_wait(int count);
      repeat (count) @(posedge axi_clk);
    endtask
-@@ -1371,6 +1516,8 @@ module tb_pda;
-       if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
-         fail($sformatf("axi_rst_n low for 0.5 ns: awready %b, wready %b, arready %b, bvalid %b, rvalid %b",
-                        s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
-+      if (s_axi_bresp !== 2'(OKAY) || s_axi_rresp !== 2'(OKAY))
-+        fail($sformatf("axi_rst_n low for 0.5 ns: bresp %0d, rresp %0d", s_axi_bresp, s_axi_rresp));
-     end
-     #(period_ns * clocks - 0.5);
-     if (core) rst_n = 1'b1;
-@@ -1535,14 +1682,23 @@ module tb_pda;
+@@ -1555,14 +1682,23 @@ module tb_pda;
    //--------------------------------------------------------------------------
  
    task automatic load_vectors();
@@ -567,7 +545,7 @@ index 9dfeba2..a16ca54 100644
      for (int c = 0; c < demod_cases; c++) begin
        logic signed [17:0] row [4];
        int unsigned sums [4];
-@@ -1580,6 +1736,7 @@ module tb_pda;
+@@ -1600,6 +1736,7 @@ module tb_pda;
      case (test_name)
        "workload": run_workload();
        "axi": run_axi();
@@ -575,7 +553,7 @@ index 9dfeba2..a16ca54 100644
        "reset_core": run_reset_core();
        "reset_axi": run_reset_axi();
        "reset_both": run_reset_both();
-@@ -1770,7 +1927,7 @@ module tb_pda;
+@@ -1790,7 +1927,7 @@ module tb_pda;
      read_expect(ADDR_ERROR, 32'd0, 32'hFFFF_FFFF, "ERROR reset value");
      read_expect(ADDR_TRK_RESULT, 32'd0, 32'hFFFF_FFFF, "TRK_RESULT reset value");
      read_expect(ADDR_CMD, 32'd0, 32'hFFFF_FFFF, "CMD reads 0");
@@ -584,7 +562,7 @@ index 9dfeba2..a16ca54 100644
  
      note("back-to-back reads and writes with ready held high");
      responses_before = b_count;
-@@ -1833,13 +1990,13 @@ module tb_pda;
+@@ -1871,13 +2008,13 @@ module tb_pda;
      note("read-only and unmapped writes");
      foreach (read_only[i]) begin
        read_value(8'(read_only[i]), value);
@@ -601,7 +579,7 @@ index 9dfeba2..a16ca54 100644
      end
      check_configuration("after read-only writes");
  
-@@ -1903,6 +2060,393 @@ module tb_pda;
+@@ -1952,6 +2089,393 @@ module tb_pda;
      check_counters("at the end");
    endtask
  
@@ -995,7 +973,7 @@ index 9dfeba2..a16ca54 100644
    //--------------------------------------------------------------------------
    // Traffic used by the reset runs
    //--------------------------------------------------------------------------
-@@ -1920,7 +2464,10 @@ module tb_pda;
+@@ -1969,7 +2493,10 @@ module tb_pda;
      logic [31:0] value;
      int resp;
      while (!traffic_stop) begin
@@ -1007,7 +985,7 @@ index 9dfeba2..a16ca54 100644
        axi_wait(random_range(0, 20));
      end
    endtask
-@@ -2163,7 +2710,7 @@ module tb_pda;
+@@ -2212,7 +2739,7 @@ module tb_pda;
      join
      bready_mode = 1;
      if (resp != LOST) fail($sformatf("write cut by axi_rst_n answered %0d", resp));
@@ -1015,7 +993,7 @@ index 9dfeba2..a16ca54 100644
 +    read_refused(8'h30, "unmapped address after a cut write");
      check_configuration("after the cut responses");
  
-     note("minimum-length axi_rst_n with a command just written");
+     note("axi_rst_n with a refused write response waiting for bready");
 diff --git a/tests/cases/axi_map.mem b/tests/cases/axi_map.mem
 new file mode 100644
 index 0000000..28e5f94
