@@ -3,10 +3,10 @@ Release 1.1: error responses of the AXI4-Lite slave
 make eco-src applies this patch with patch -p1 to a copy of rtl, tb, model and tests.
 
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 792f5b5..fc19d40 100644
+index 430e154..5cadbaf 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -292,9 +292,31 @@ def tracker_text(log=None):
+@@ -293,9 +293,31 @@ def tracker_text(log=None):
      return "\n".join(lines) + "\n"
  
  
@@ -128,7 +128,7 @@ index 3b0eb38..59edfa4 100644
 +        return AxiResponse(SLVERR, WRITE_IGNORED)
 +    return AxiResponse(OKAY, WRITE_TAKES_EFFECT)
 diff --git a/model/test_pda_model.py b/model/test_pda_model.py
-index 0d4fc8c..d5aa58a 100644
+index 6ba509c..a2f1301 100644
 --- a/model/test_pda_model.py
 +++ b/model/test_pda_model.py
 @@ -320,11 +320,102 @@ def test_granulation_estimate(number, shift):
@@ -234,7 +234,7 @@ index 0d4fc8c..d5aa58a 100644
  ])
  def test_cases_are_current(name, build):
      path = os.path.join(gen_cases.CASES_DIR, name)
-@@ -376,3 +467,15 @@ def test_tracker_file_as_read():
+@@ -378,3 +469,15 @@ def test_tracker_file_as_read():
          assert max(block[:1568]) <= 4095
          word = model.result_word(model.track(block[:784], block[784:1568]))
          assert block[1568] == word and word & 0x30000 == 0x10000

@@ -118,10 +118,11 @@ def demod_cases():
         cases.append(("random", matrix, sums))
 
     # Add dense coefficients of both signs, so that a map drives every partial product of the lanes' multipliers
+    # Its sums are for N = 2 with bits 20 and 19 set, which some carries of the lanes' arrays in columns 21 to 27 need.
     columns = [dense_column(rng) for _ in range(4)]
     matrix = [[columns[k][s] for k in range(4)] for s in range(4)]
-    sums = [rng.randint(FRAME_SUM_MAX // 2, FRAME_SUM_MAX) for _ in range(4)]
-    cases.append(("dense coefficients of both signs", matrix, sums))
+    sums = [rng.randint(3 << 19, 2 * FRAME_SUM_MAX) for _ in range(4)]
+    cases.append(("dense coefficients of both signs at N = 2", matrix, sums))
 
     return cases
 

@@ -351,14 +351,16 @@ def test_demod_file_as_read():
             for value, word in zip(row, fields):
                 assert model.coefficient(word) == value
         sums = block[16:20]
-        assert all(0 <= value <= 1048320 for value in sums)
+        frames = 2 if case == 40 else 1
+        assert all(0 <= value <= frames * 1048320 for value in sums)
         assert [model.to_word(value) for value in model.demod_bin(matrix, sums)] == block[20:24]
 
 
-# The testbench's workload takes case 40 for its map
+# The testbench's workload takes case 40 for its map at N = 2
 def test_dense_case():
     name, matrix, sums = gen_cases.demod_cases()[40]
-    assert name == "dense coefficients of both signs"
+    assert name == "dense coefficients of both signs at N = 2"
+    assert all(3 << 19 <= value <= 2 * 1048320 for value in sums)
     for k in range(4):
         fields = [matrix[s][k] & 0x3FFFF for s in range(4)]
         assert sorted(field >> 17 for field in fields) == [0, 0, 1, 1]
