@@ -208,7 +208,7 @@ class PixelStream:
         self.state = (0x2545F491 + seed) & 0xFFFFFFFF
         self.jump = jump_images(self.BLOCK)
 
-    # Return the next count values of random_pixel(), state after state
+    # Draw the next count values of random_pixel()
     def draw(self, count):
         blocks = -(-count // self.BLOCK)
         starts = [self.state]
@@ -536,12 +536,22 @@ def main():
             time.time() - started))
 
     # Simulate the faults on each map
+    shown_any = {fault: activated(reach[16], fault) and observable(fault) for fault in faults}
+    caught_by_any = {fault: False for fault in faults}
     for operands, frames in maps:
         log("%s: simulating %d faults" % (operands.name, len(faults)))
         caught = detect(operands, faults)
-        shown_any = {fault: activated(reach[16], fault) and observable(fault) for fault in faults}
         shown_here = {fault: activated(reach[frames], fault) and observable(fault) for fault in faults}
         report(operands.name, frames, faults, caught, shown_any, shown_here)
+        for fault in faults:
+            caught_by_any[fault] |= caught[fault]
+
+    # Combine the maps
+    if len(maps) > 1:
+        names = " and ".join(operands.name for operands, _ in maps)
+        log("%s together: escapes %s of the faults that some sums can show, %s of those in columns 20 to 30" % (
+            names, share(*count_escapes(faults, caught_by_any, lambda f: shown_any[f])),
+            share(*count_escapes(faults, caught_by_any, lambda f: shown_any[f] and f[3] in UPPER_COLUMNS))))
     return 0
 
 
