@@ -398,10 +398,13 @@ even integer for negative values as well (-2.5 gives -2, -3.5 gives -4).
 The demodulation time of a map is counted from the cycle of its first
 transfer to the cycle of its last, inclusive. With ``stokes_ready`` held
 high, it is 16,384 cycles with four lanes (one word every cycle) and 32,767
-with two (one word every other cycle). The block never drops or repeats a
-word when ``stokes_ready`` is low. ``pix_ready`` stays low until the last read
-of the map has been issued, so binning and demodulation never share a bank
-port.
+with two (one word every other cycle). With two lanes, a pause of
+``stokes_ready`` of up to 8 cycles between words 2,000 and 15,000 of a map
+leaves the demodulation time at 32,767 cycles, because the words held back
+are sent one every cycle until the stream has caught up. The block never
+drops or repeats a word when ``stokes_ready`` is low. ``pix_ready`` stays
+low until the last read of the map has been issued, so binning and
+demodulation never share a bank port.
 
 Tracker
 -------

@@ -347,7 +347,7 @@ index 4e5426c..43ff404 100644
  
  endmodule
 diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
-index 89ae48d..9a28e8f 100644
+index e0d2b1f..5c61055 100644
 --- a/tb/tb_pda.sv
 +++ b/tb/tb_pda.sv
 @@ -37,6 +37,7 @@ module tb_pda;
@@ -358,7 +358,7 @@ index 89ae48d..9a28e8f 100644
  
    localparam int ALIGN = 0;
    localparam int ACCUM = 1;
-@@ -113,6 +114,25 @@ module tb_pda;
+@@ -114,6 +115,25 @@ module tb_pda;
    int demod_cases = 0;
    int tracker_cases = 0;
  
@@ -384,7 +384,7 @@ index 89ae48d..9a28e8f 100644
    //--------------------------------------------------------------------------
    // Clocks
    //--------------------------------------------------------------------------
-@@ -1016,6 +1036,69 @@ module tb_pda;
+@@ -1017,6 +1037,69 @@ module tb_pda;
      end
    endfunction
  
@@ -454,7 +454,7 @@ index 89ae48d..9a28e8f 100644
    always @(posedge axi_clk) begin
      if (!axi_rst_n) begin
        s_axi_awvalid <= 1'b0;
-@@ -1026,6 +1109,38 @@ module tb_pda;
+@@ -1027,6 +1110,38 @@ module tb_pda;
          master_state = 0;
          master_pending = 1'b0;
        end
@@ -493,7 +493,7 @@ index 89ae48d..9a28e8f 100644
      end else begin
        case (master_state)
          0: if (master_pending) begin
-@@ -1134,6 +1249,9 @@ module tb_pda;
+@@ -1135,6 +1250,9 @@ module tb_pda;
        b_waiting = 1'b0;
        r_waiting = 1'b0;
      end else if (checking) begin
@@ -503,7 +503,7 @@ index 89ae48d..9a28e8f 100644
        if (b_waiting && (!s_axi_bvalid || s_axi_bresp !== b_held))
          fail("write response changed before it was taken");
        if (r_waiting && (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} !== r_held))
-@@ -1217,6 +1335,15 @@ module tb_pda;
+@@ -1218,6 +1336,15 @@ module tb_pda;
        fail($sformatf("%s: %02h reads %08h, expected %08h (mask %08h)", what, address, data, expected, mask));
    endtask
  
@@ -519,7 +519,7 @@ index 89ae48d..9a28e8f 100644
    task automatic axi_wait(int count);
      repeat (count) @(posedge axi_clk);
    endtask
-@@ -1555,14 +1682,23 @@ module tb_pda;
+@@ -1565,14 +1692,23 @@ module tb_pda;
    //--------------------------------------------------------------------------
  
    task automatic load_vectors();
@@ -545,7 +545,7 @@ index 89ae48d..9a28e8f 100644
      for (int c = 0; c < demod_cases; c++) begin
        logic signed [17:0] row [4];
        int unsigned sums [4];
-@@ -1600,6 +1736,7 @@ module tb_pda;
+@@ -1610,6 +1746,7 @@ module tb_pda;
      case (test_name)
        "workload": run_workload();
        "axi": run_axi();
@@ -553,7 +553,7 @@ index 89ae48d..9a28e8f 100644
        "reset_core": run_reset_core();
        "reset_axi": run_reset_axi();
        "reset_both": run_reset_both();
-@@ -1790,7 +1927,7 @@ module tb_pda;
+@@ -1802,7 +1939,7 @@ module tb_pda;
      read_expect(ADDR_ERROR, 32'd0, 32'hFFFF_FFFF, "ERROR reset value");
      read_expect(ADDR_TRK_RESULT, 32'd0, 32'hFFFF_FFFF, "TRK_RESULT reset value");
      read_expect(ADDR_CMD, 32'd0, 32'hFFFF_FFFF, "CMD reads 0");
@@ -562,7 +562,7 @@ index 89ae48d..9a28e8f 100644
  
      note("back-to-back reads and writes with ready held high");
      responses_before = b_count;
-@@ -1871,13 +2008,13 @@ module tb_pda;
+@@ -1883,13 +2020,13 @@ module tb_pda;
      note("read-only and unmapped writes");
      foreach (read_only[i]) begin
        read_value(8'(read_only[i]), value);
@@ -579,7 +579,7 @@ index 89ae48d..9a28e8f 100644
      end
      check_configuration("after read-only writes");
  
-@@ -1952,6 +2089,393 @@ module tb_pda;
+@@ -1964,6 +2101,393 @@ module tb_pda;
      check_counters("at the end");
    endtask
  
@@ -973,7 +973,7 @@ index 89ae48d..9a28e8f 100644
    //--------------------------------------------------------------------------
    // Traffic used by the reset runs
    //--------------------------------------------------------------------------
-@@ -1969,7 +2493,10 @@ module tb_pda;
+@@ -1981,7 +2505,10 @@ module tb_pda;
      logic [31:0] value;
      int resp;
      while (!traffic_stop) begin
@@ -985,7 +985,7 @@ index 89ae48d..9a28e8f 100644
        axi_wait(random_range(0, 20));
      end
    endtask
-@@ -2212,7 +2739,7 @@ module tb_pda;
+@@ -2224,7 +2751,7 @@ module tb_pda;
      join
      bready_mode = 1;
      if (resp != LOST) fail($sformatf("write cut by axi_rst_n answered %0d", resp));

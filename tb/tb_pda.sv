@@ -49,6 +49,7 @@ module tb_pda;
 
   localparam int TRACKER_LATENCY = 10;
   localparam int TRACKER_LATENCY_LIMIT = 12;
+  localparam int STOKES_PAUSE = 8;
 
   // run control
   string test_name = "workload";
@@ -1488,6 +1489,15 @@ module tb_pda;
     note($sformatf("map %0d checked, %0d word mismatches so far", maps_checked, map_mismatches));
   endtask
 
+  // Hold stokes_ready low for a few cycles once the map reaches the given word
+  task automatic stokes_pause(int word, int cycles);
+    wait (map_index >= word);
+    note($sformatf("stokes_ready low for %0d cycles at word %0d", cycles, map_index));
+    stokes_mode = 0;
+    clk_wait(cycles);
+    stokes_mode = 1;
+  endtask
+
   //--------------------------------------------------------------------------
   // Tracker steps
   //--------------------------------------------------------------------------
@@ -1728,6 +1738,8 @@ module tb_pda;
         note("map closed, reading out; the next frame's first pixel is held");
         clk_wait(100);
         workload_demod();
+        // A pause at two lanes fills the output stage's spare entry and leaves the map its time.
+        if (lanes == 2) stokes_pause(MAP_WORDS / 2, STOKES_PAUSE);
         expect_map();
 
         // The idle count starts when pix_ready rises again, so the frame
@@ -1755,8 +1767,8 @@ module tb_pda;
     cycles = int'(map_last_cycle - map_first_cycle + 1);
     $display("FIGURE demod_cycles %0d", cycles);
     if (cycles != (lanes == 4 ? MAP_WORDS : 2 * MAP_WORDS - 1))
-      fail($sformatf("map took %0d cycles with stokes_ready high, %0d expected at %0d lanes", cycles,
-                     lanes == 4 ? MAP_WORDS : 2 * MAP_WORDS - 1, lanes));
+      fail($sformatf("map took %0d cycles with stokes_ready high%s, %0d expected at %0d lanes", cycles,
+                     lanes == 2 ? " but for the pause" : "", lanes == 4 ? MAP_WORDS : 2 * MAP_WORDS - 1, lanes));
     if (cycles > 43750) fail("map exceeds the 43,750-cycle gap");
     $display("FIGURE tracker_latency %0d", latency_max);
     if (latency_count < 2 * tracker_cases) fail($sformatf("only %0d mirror shifts", latency_count));
