@@ -347,7 +347,7 @@ index 4e5426c..43ff404 100644
  
  endmodule
 diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
-index e0d2b1f..5c61055 100644
+index 2dc9ea9..9c59057 100644
 --- a/tb/tb_pda.sv
 +++ b/tb/tb_pda.sv
 @@ -37,6 +37,7 @@ module tb_pda;
@@ -553,7 +553,7 @@ index e0d2b1f..5c61055 100644
        "reset_core": run_reset_core();
        "reset_axi": run_reset_axi();
        "reset_both": run_reset_both();
-@@ -1802,7 +1939,7 @@ module tb_pda;
+@@ -1811,7 +1948,7 @@ module tb_pda;
      read_expect(ADDR_ERROR, 32'd0, 32'hFFFF_FFFF, "ERROR reset value");
      read_expect(ADDR_TRK_RESULT, 32'd0, 32'hFFFF_FFFF, "TRK_RESULT reset value");
      read_expect(ADDR_CMD, 32'd0, 32'hFFFF_FFFF, "CMD reads 0");
@@ -562,7 +562,7 @@ index e0d2b1f..5c61055 100644
  
      note("back-to-back reads and writes with ready held high");
      responses_before = b_count;
-@@ -1883,13 +2020,13 @@ module tb_pda;
+@@ -1892,13 +2029,13 @@ module tb_pda;
      note("read-only and unmapped writes");
      foreach (read_only[i]) begin
        read_value(8'(read_only[i]), value);
@@ -579,7 +579,7 @@ index e0d2b1f..5c61055 100644
      end
      check_configuration("after read-only writes");
  
-@@ -1964,6 +2101,393 @@ module tb_pda;
+@@ -1973,6 +2110,393 @@ module tb_pda;
      check_counters("at the end");
    endtask
  
@@ -973,7 +973,7 @@ index e0d2b1f..5c61055 100644
    //--------------------------------------------------------------------------
    // Traffic used by the reset runs
    //--------------------------------------------------------------------------
-@@ -1981,7 +2505,10 @@ module tb_pda;
+@@ -1990,7 +2514,10 @@ module tb_pda;
      logic [31:0] value;
      int resp;
      while (!traffic_stop) begin
@@ -985,7 +985,7 @@ index e0d2b1f..5c61055 100644
        axi_wait(random_range(0, 20));
      end
    endtask
-@@ -2224,7 +2751,7 @@ module tb_pda;
+@@ -2233,7 +2760,7 @@ module tb_pda;
      join
      bready_mode = 1;
      if (resp != LOST) fail($sformatf("write cut by axi_rst_n answered %0d", resp));

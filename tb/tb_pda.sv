@@ -1742,9 +1742,18 @@ module tb_pda;
         if (lanes == 2) stokes_pause(MAP_WORDS / 2, STOKES_PAUSE);
         expect_map();
 
-        // The idle count starts when pix_ready rises again, so the frame
-        // begun by the held pixel ends IDLE cycles after that and the next
-        // pix_sof finds no frame in progress.
+        // Continue the held frame without pix_sof, so that a lost held pixel shows as stray pixels.
+        note("the held frame goes on after the map");
+        frame_send(0, KIND_RANDOM, 15, 1'b0, 1);
+        pause_tracker();
+        wait_apply_done();
+        check_status("held frame after the map");
+        check_errors("held frame after the map");
+        camera_hold = 1'b0;
+
+        // The idle count starts again after the held frame's last pixel, so
+        // the frame ends IDLE cycles after that and the next pix_sof finds
+        // no frame in progress.
         note("detector pause after the map, then a new frame");
         clk_wait(core_idle + 100);
         if (frame_open) fail("the model kept the held frame open through the pause after the map");
