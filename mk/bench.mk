@@ -9,7 +9,7 @@ BENCH_MODELS := tests/models/sg13g2_slgcp_1.v \
 BENCH_FILES := $(BENCH_MODELS) $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") tb/tb_pda.sv
 
 # Runs too long for the sign-off list: a deferred matrix used by the next map at N = 2, malformed frames
-# with a map, the detector schedule after faults, and sums above 2^23 at N = 16
+# with a held pixel that begins a second map, the detector schedule after faults, and sums above 2^23 at N = 16
 BENCH_LONG := config:5 frames:6 schedule:7
 BENCH_FULL := full_n16:8
 

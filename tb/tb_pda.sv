@@ -2766,11 +2766,11 @@ module tb_pda;
   endtask
 
   //--------------------------------------------------------------------------
-  // frames: early pix_sof at row 500, stray pixels, a frame of a full state
+  // frames: early pix_sof at row 500, stray pixels, a frame of a full state, a held pixel in a second map
   //--------------------------------------------------------------------------
 
   task automatic run_frames();
-    watchdog_cycles = 8_500_000;
+    watchdog_cycles = 12_000_000;
     power_on();
     read_lanes();
     configure_map(12, 1, 256);
@@ -2804,16 +2804,32 @@ module tb_pda;
     check_status("after the extra frame");
     frame_send(1, KIND_DESIGNED);
     frame_send(2, KIND_DESIGNED);
-    frame_send(3, KIND_DESIGNED);
-    note("next frame offered at once: its first pixel is taken before pix_ready falls");
-    frame_start(0, KIND_RANDOM);
+    note("next frame chained to the closing one: its first pixel is taken before pix_ready falls");
+    frame_start(3, KIND_DESIGNED);
+    frame_chain(0, FRAME_PIXELS);
+    wait (map_due);
+    clk_wait(2);
+    if (!held_pixel) fail("the pixel after the closing one was not taken before pix_ready fell");
     check_case_bins();
     expect_map();
     frame_wait();
+
+    // Start the next frame before IDLE runs out, so that the accumulation begun by the held pixel goes on.
+    frame_start(1, KIND_RANDOM);
     settle();
     check_errors("after the map");
     check_counters("after the map");
     check_status("after the map");
+
+    note("second map, whose first pixel was held through the first map");
+    frame_wait();
+    frame_send(2, KIND_RANDOM);
+    frame_send(3, KIND_RANDOM);
+    expect_map();
+    settle();
+    check_errors("after the second map");
+    check_counters("after the second map");
+    check_status("after the second map");
   endtask
 
   //--------------------------------------------------------------------------
