@@ -49,6 +49,7 @@ module tb_pda;
 
   localparam int TRACKER_LATENCY = 10;
   localparam int TRACKER_LATENCY_LIMIT = 12;
+  localparam int STOKES_PAUSE = 8;
 
   // run control
   string test_name = "workload";
@@ -1488,6 +1489,15 @@ module tb_pda;
     note($sformatf("map %0d checked, %0d word mismatches so far", maps_checked, map_mismatches));
   endtask
 
+  // Hold stokes_ready low for a few cycles once the map reaches the given word
+  task automatic stokes_pause(int word, int cycles);
+    wait (map_index >= word);
+    note($sformatf("stokes_ready low for %0d cycles at word %0d", cycles, map_index));
+    stokes_mode = 0;
+    clk_wait(cycles);
+    stokes_mode = 1;
+  endtask
+
   //--------------------------------------------------------------------------
   // Tracker steps
   //--------------------------------------------------------------------------
@@ -1728,11 +1738,22 @@ module tb_pda;
         note("map closed, reading out; the next frame's first pixel is held");
         clk_wait(100);
         workload_demod();
+        // A pause at two lanes fills the output stage's spare entry and leaves the map its time.
+        if (lanes == 2) stokes_pause(MAP_WORDS / 2, STOKES_PAUSE);
         expect_map();
 
-        // The idle count starts when pix_ready rises again, so the frame
-        // begun by the held pixel ends IDLE cycles after that and the next
-        // pix_sof finds no frame in progress.
+        // Continue the held frame without pix_sof, so that a lost held pixel shows as stray pixels.
+        note("the held frame goes on after the map");
+        frame_send(0, KIND_RANDOM, 15, 1'b0, 1);
+        pause_tracker();
+        wait_apply_done();
+        check_status("held frame after the map");
+        check_errors("held frame after the map");
+        camera_hold = 1'b0;
+
+        // The idle count starts again after the held frame's last pixel, so
+        // the frame ends IDLE cycles after that and the next pix_sof finds
+        // no frame in progress.
         note("detector pause after the map, then a new frame");
         clk_wait(core_idle + 100);
         if (frame_open) fail("the model kept the held frame open through the pause after the map");
@@ -1755,8 +1776,8 @@ module tb_pda;
     cycles = int'(map_last_cycle - map_first_cycle + 1);
     $display("FIGURE demod_cycles %0d", cycles);
     if (cycles != (lanes == 4 ? MAP_WORDS : 2 * MAP_WORDS - 1))
-      fail($sformatf("map took %0d cycles with stokes_ready high, %0d expected at %0d lanes", cycles,
-                     lanes == 4 ? MAP_WORDS : 2 * MAP_WORDS - 1, lanes));
+      fail($sformatf("map took %0d cycles with stokes_ready high%s, %0d expected at %0d lanes", cycles,
+                     lanes == 2 ? " but for the pause" : "", lanes == 4 ? MAP_WORDS : 2 * MAP_WORDS - 1, lanes));
     if (cycles > 43750) fail("map exceeds the 43,750-cycle gap");
     $display("FIGURE tracker_latency %0d", latency_max);
     if (latency_count < 2 * tracker_cases) fail($sformatf("only %0d mirror shifts", latency_count));
@@ -2745,11 +2766,11 @@ module tb_pda;
   endtask
 
   //--------------------------------------------------------------------------
-  // frames: early pix_sof at row 500, stray pixels, a frame of a full state
+  // frames: early pix_sof at row 500, stray pixels, a frame of a full state, a held pixel in a second map
   //--------------------------------------------------------------------------
 
   task automatic run_frames();
-    watchdog_cycles = 8_500_000;
+    watchdog_cycles = 12_000_000;
     power_on();
     read_lanes();
     configure_map(12, 1, 256);
@@ -2783,16 +2804,32 @@ module tb_pda;
     check_status("after the extra frame");
     frame_send(1, KIND_DESIGNED);
     frame_send(2, KIND_DESIGNED);
-    frame_send(3, KIND_DESIGNED);
-    note("next frame offered at once: its first pixel is taken before pix_ready falls");
-    frame_start(0, KIND_RANDOM);
+    note("next frame chained to the closing one: its first pixel is taken before pix_ready falls");
+    frame_start(3, KIND_DESIGNED);
+    frame_chain(0, FRAME_PIXELS);
+    wait (map_due);
+    clk_wait(2);
+    if (!held_pixel) fail("the pixel after the closing one was not taken before pix_ready fell");
     check_case_bins();
     expect_map();
     frame_wait();
+
+    // Start the next frame before IDLE runs out, so that the accumulation begun by the held pixel goes on.
+    frame_start(1, KIND_RANDOM);
     settle();
     check_errors("after the map");
     check_counters("after the map");
     check_status("after the map");
+
+    note("second map, whose first pixel was held through the first map");
+    frame_wait();
+    frame_send(2, KIND_RANDOM);
+    frame_send(3, KIND_RANDOM);
+    expect_map();
+    settle();
+    check_errors("after the second map");
+    check_counters("after the second map");
+    check_status("after the second map");
   endtask
 
   //--------------------------------------------------------------------------
