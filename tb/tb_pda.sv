@@ -821,7 +821,9 @@ module tb_pda;
   task automatic frame_start(int state, int kind, int unsigned pixels = FRAME_PIXELS, bit with_sof = 1'b1,
                              int unsigned first = 0, int bubble = 0, logic [11:0] value = 12'd0,
                              int share = 0, int shares = 1);
-    wait (!source_busy);
+    // Wait for a change of the flag, not with wait(): the simulator resumes a
+    // process blocked in wait() at every evaluation, several times a cycle.
+    while (source_busy) @(source_busy);
     source_frame_state = 2'(state);
     source_kind = kind;
     source_begin = first;
@@ -847,13 +849,13 @@ module tb_pda;
 
   // Hold pix_valid low for the given cycles before one pixel of the next frame
   task automatic frame_pause(int unsigned position, int cycles);
-    wait (!source_busy);
+    while (source_busy) @(source_busy);
     source_pause_at = position;
     source_pause = cycles;
   endtask
 
   task automatic frame_wait();
-    wait (!source_busy);
+    while (source_busy) @(source_busy);
   endtask
 
   task automatic frame_send(int state, int kind, int unsigned pixels = FRAME_PIXELS, bit with_sof = 1'b1,
@@ -866,7 +868,7 @@ module tb_pda;
   task automatic frame_stop();
     if (source_busy) begin
       source_abort = 1'b1;
-      wait (!source_busy);
+      while (source_busy) @(source_busy);
     end
   endtask
 
@@ -927,12 +929,12 @@ module tb_pda;
   endfunction
 
   task automatic camera_play(int pixels = -1, int bubble = 0, int gap = 70);
-    wait (!camera_busy);
+    while (camera_busy) @(camera_busy);
     camera_index = 0;
     camera_bubble = bubble;
     if (pixels >= 0) camera_length = pixels;
     camera_busy = 1'b1;
-    wait (!camera_busy);
+    while (camera_busy) @(camera_busy);
     repeat (gap) @(posedge clk);
   endtask
 
@@ -1161,7 +1163,7 @@ module tb_pda;
     master_aw_delay = aw_delay;
     master_w_delay = w_delay;
     master_pending = 1'b1;
-    wait (!master_pending);
+    while (master_pending) @(master_pending);
     resp = master_resp;
     rdata = master_rdata;
     axi_lock = 1'b0;
@@ -1463,7 +1465,7 @@ module tb_pda;
       fail("no map is due");
       return;
     end
-    wait (!map_due);
+    while (map_due) @(map_due);
     if (maps_checked != target) fail("map cut short");
     note($sformatf("map %0d checked, %0d word mismatches so far", maps_checked, map_mismatches));
   endtask
@@ -1627,7 +1629,7 @@ module tb_pda;
 
   task automatic pause_tracker();
     camera_hold = 1'b1;
-    wait (tracker_paused);
+    while (!tracker_paused) @(tracker_paused);
   endtask
 
   // Configuration at awkward moments of the sustained run: matrix writes
@@ -1722,7 +1724,7 @@ module tb_pda;
       begin
         while (!detector_done) begin
           tracker_paused = camera_hold;
-          wait (!camera_hold || detector_done);
+          while (camera_hold && !detector_done) @(camera_hold or detector_done);
           tracker_paused = 1'b0;
           if (detector_done) break;
           tracker_case(pairs % tracker_cases);
@@ -1910,7 +1912,7 @@ module tb_pda;
 
   task automatic camera_traffic();
     while (!traffic_stop) begin
-      wait (!camera_hold || traffic_stop);
+      while (camera_hold && !traffic_stop) @(camera_hold or traffic_stop);
       if (traffic_stop) break;
       camera_random(random_range(0, 1) * 10, random_range(70, 200));
     end
@@ -1980,7 +1982,7 @@ module tb_pda;
         fork
           reset_at_phase(1'b1, 1'b0, phase);
           begin
-            wait (!rst_n);
+            while (rst_n) @(rst_n);
             frame_start(1, KIND_RANDOM, 8 * 1024);
           end
         join
@@ -1991,7 +1993,7 @@ module tb_pda;
         reset_at_phase(1'b1, 1'b0, phase);
         traffic_stop = 1'b1;
       end
-      wait (!camera_busy);
+      while (camera_busy) @(camera_busy);
       clk_wait(random_range(100, 2000));
       frame_stop();
       check_clean_core($sformatf("round %0d after rst_n", round));
@@ -2033,13 +2035,13 @@ module tb_pda;
       fork
         reset_at_phase(1'b1, 1'b0, lead % 2);
         begin
-          wait (!rst_n);
+          while (rst_n) @(rst_n);
           clk_wait(MIN_RESET - lead);
           reg_write(ADDR_ERROR, 32'h1F, resp);
         end
         begin
-          wait (!rst_n);
-          wait (rst_n);
+          while (rst_n) @(rst_n);
+          while (!rst_n) @(rst_n);
           frame_send(0, KIND_RANDOM, 1, 1'b0);
         end
       join
@@ -2124,7 +2126,7 @@ module tb_pda;
       end
       clk_wait(400);
       traffic_stop = 1'b1;
-      wait (!camera_busy);
+      while (camera_busy) @(camera_busy);
       check_configuration($sformatf("round %0d", round));
       check_status($sformatf("round %0d", round));
       check_errors($sformatf("round %0d", round), 1'b0);
@@ -2137,7 +2139,7 @@ module tb_pda;
     fork
       reg_read(ADDR_NFRAMES, value, resp);
       begin
-        wait (s_axi_rvalid);
+        while (!s_axi_rvalid) @(s_axi_rvalid);
         @(posedge axi_clk);
         #0.5;
         if (s_axi_rvalid !== 1'b1) fail("read response not held with rready low");
@@ -2154,7 +2156,7 @@ module tb_pda;
     fork
       reg_write(8'h30, 32'hFFFF_FFFF, resp);
       begin
-        wait (s_axi_bvalid);
+        while (!s_axi_bvalid) @(s_axi_bvalid);
         @(posedge axi_clk);
         #0.5;
         if (s_axi_bvalid !== 1'b1) fail("write response not held with bready low");
@@ -2221,13 +2223,13 @@ module tb_pda;
           end
         end
         begin
-          wait (!rst_n);
+          while (rst_n) @(rst_n);
           frame_start(2, KIND_RANDOM, 64, 1'b0);
         end
       join
       traffic_stop = 1'b1;
       read_expect(ADDR_NFRAMES, 32'd1, 32'hFFFF_FFFF, "first read after both resets");
-      wait (!camera_busy);
+      while (camera_busy) @(camera_busy);
       frame_wait();
       check_clean_core($sformatf("round %0d", round));
       check_counters($sformatf("round %0d", round));
@@ -2608,7 +2610,7 @@ module tb_pda;
     check_case_bins();
 
     note("rst_n alone halfway through map B");
-    wait (map_index >= MAP_WORDS / 2);
+    while (map_index < MAP_WORDS / 2) @(map_index);
     reset_at_phase(1'b1, 1'b0, random_range(0, 1));
     check_clean_core("after rst_n in DEMOD");
     check_counters("after rst_n in DEMOD");
