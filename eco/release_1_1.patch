@@ -330,7 +330,7 @@ index 4e5426c..43ff404 100644
  
  endmodule
 diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
-index 8bdcc64..c3b344c 100644
+index cbf8873..7896967 100644
 --- a/tb/tb_pda.sv
 +++ b/tb/tb_pda.sv
 @@ -37,6 +37,7 @@ module tb_pda;
@@ -367,7 +367,7 @@ index 8bdcc64..c3b344c 100644
    //--------------------------------------------------------------------------
    // Clocks
    //--------------------------------------------------------------------------
-@@ -1018,6 +1038,69 @@ module tb_pda;
+@@ -1016,6 +1036,69 @@ module tb_pda;
      end
    endfunction
  
@@ -437,7 +437,7 @@ index 8bdcc64..c3b344c 100644
    always @(posedge axi_clk) begin
      if (!axi_rst_n) begin
        s_axi_awvalid <= 1'b0;
-@@ -1028,6 +1111,38 @@ module tb_pda;
+@@ -1026,6 +1109,38 @@ module tb_pda;
          master_state = 0;
          master_pending = 1'b0;
        end
@@ -476,7 +476,7 @@ index 8bdcc64..c3b344c 100644
      end else begin
        case (master_state)
          0: if (master_pending) begin
-@@ -1116,11 +1231,17 @@ module tb_pda;
+@@ -1114,11 +1229,17 @@ module tb_pda;
    bit r_waiting;
    logic [1:0] b_held;
    logic [33:0] r_held;
@@ -494,7 +494,7 @@ index 8bdcc64..c3b344c 100644
        aw_count = 0;
        w_count = 0;
        b_count = 0;
-@@ -1129,6 +1250,21 @@ module tb_pda;
+@@ -1127,6 +1248,21 @@ module tb_pda;
        b_waiting = 1'b0;
        r_waiting = 1'b0;
      end else if (checking) begin
@@ -516,7 +516,7 @@ index 8bdcc64..c3b344c 100644
        if (b_waiting && (!s_axi_bvalid || s_axi_bresp !== b_held))
          fail("write response changed before it was taken");
        if (r_waiting && (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} !== r_held))
-@@ -1202,6 +1338,15 @@ module tb_pda;
+@@ -1200,6 +1336,15 @@ module tb_pda;
        fail($sformatf("%s: %02h reads %08h, expected %08h (mask %08h)", what, address, data, expected, mask));
    endtask
  
@@ -532,7 +532,7 @@ index 8bdcc64..c3b344c 100644
    task automatic axi_wait(int count);
      repeat (count) @(posedge axi_clk);
    endtask
-@@ -1373,6 +1518,8 @@ module tb_pda;
+@@ -1381,6 +1526,8 @@ module tb_pda;
        if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
          fail($sformatf("axi_rst_n low for 0.5 ns: awready %b, wready %b, arready %b, bvalid %b, rvalid %b",
                         s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
@@ -541,7 +541,7 @@ index 8bdcc64..c3b344c 100644
      end
      #(period_ns * clocks - 0.5);
      if (core) rst_n = 1'b1;
-@@ -1537,14 +1684,23 @@ module tb_pda;
+@@ -1545,14 +1692,23 @@ module tb_pda;
    //--------------------------------------------------------------------------
  
    task automatic load_vectors();
@@ -567,7 +567,7 @@ index 8bdcc64..c3b344c 100644
      for (int c = 0; c < demod_cases; c++) begin
        logic signed [17:0] row [4];
        int unsigned sums [4];
-@@ -1582,6 +1738,7 @@ module tb_pda;
+@@ -1590,6 +1746,7 @@ module tb_pda;
      case (test_name)
        "workload": run_workload();
        "axi": run_axi();
@@ -575,7 +575,7 @@ index 8bdcc64..c3b344c 100644
        "reset_core": run_reset_core();
        "reset_axi": run_reset_axi();
        "reset_both": run_reset_both();
-@@ -1772,7 +1929,7 @@ module tb_pda;
+@@ -1780,7 +1937,7 @@ module tb_pda;
      read_expect(ADDR_ERROR, 32'd0, 32'hFFFF_FFFF, "ERROR reset value");
      read_expect(ADDR_TRK_RESULT, 32'd0, 32'hFFFF_FFFF, "TRK_RESULT reset value");
      read_expect(ADDR_CMD, 32'd0, 32'hFFFF_FFFF, "CMD reads 0");
@@ -584,7 +584,7 @@ index 8bdcc64..c3b344c 100644
  
      note("back-to-back reads and writes with ready held high");
      responses_before = b_count;
-@@ -1835,13 +1992,13 @@ module tb_pda;
+@@ -1843,13 +2000,13 @@ module tb_pda;
      note("read-only and unmapped writes");
      foreach (read_only[i]) begin
        read_value(8'(read_only[i]), value);
@@ -601,7 +601,7 @@ index 8bdcc64..c3b344c 100644
      end
      check_configuration("after read-only writes");
  
-@@ -1905,6 +2062,393 @@ module tb_pda;
+@@ -1913,6 +2070,393 @@ module tb_pda;
      check_counters("at the end");
    endtask
  
@@ -709,7 +709,7 @@ index 8bdcc64..c3b344c 100644
 +  endfunction
 +
 +  task automatic stream_begin();
-+    while (axi_lock) @(axi_lock);
++    while (axi_lock) flag_wait();
 +    axi_lock = 1'b1;
 +    stream_clear();
 +    stream_on = 1'b1;
@@ -995,7 +995,7 @@ index 8bdcc64..c3b344c 100644
    //--------------------------------------------------------------------------
    // Traffic used by the reset runs
    //--------------------------------------------------------------------------
-@@ -1922,7 +2466,10 @@ module tb_pda;
+@@ -1930,7 +2474,10 @@ module tb_pda;
      logic [31:0] value;
      int resp;
      while (!traffic_stop) begin
@@ -1007,7 +1007,7 @@ index 8bdcc64..c3b344c 100644
        axi_wait(random_range(0, 20));
      end
    endtask
-@@ -2165,7 +2712,7 @@ module tb_pda;
+@@ -2173,7 +2720,7 @@ module tb_pda;
      join
      bready_mode = 1;
      if (resp != LOST) fail($sformatf("write cut by axi_rst_n answered %0d", resp));

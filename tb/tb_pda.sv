@@ -821,9 +821,7 @@ module tb_pda;
   task automatic frame_start(int state, int kind, int unsigned pixels = FRAME_PIXELS, bit with_sof = 1'b1,
                              int unsigned first = 0, int bubble = 0, logic [11:0] value = 12'd0,
                              int share = 0, int shares = 1);
-    // Wait for a change of the flag, not with wait(): the simulator resumes a
-    // process blocked in wait() at every evaluation, several times a cycle.
-    while (source_busy) @(source_busy);
+    while (source_busy) flag_wait();
     source_frame_state = 2'(state);
     source_kind = kind;
     source_begin = first;
@@ -849,13 +847,13 @@ module tb_pda;
 
   // Hold pix_valid low for the given cycles before one pixel of the next frame
   task automatic frame_pause(int unsigned position, int cycles);
-    while (source_busy) @(source_busy);
+    while (source_busy) flag_wait();
     source_pause_at = position;
     source_pause = cycles;
   endtask
 
   task automatic frame_wait();
-    while (source_busy) @(source_busy);
+    while (source_busy) flag_wait();
   endtask
 
   task automatic frame_send(int state, int kind, int unsigned pixels = FRAME_PIXELS, bit with_sof = 1'b1,
@@ -868,7 +866,7 @@ module tb_pda;
   task automatic frame_stop();
     if (source_busy) begin
       source_abort = 1'b1;
-      while (source_busy) @(source_busy);
+      while (source_busy) flag_wait();
     end
   endtask
 
@@ -929,12 +927,12 @@ module tb_pda;
   endfunction
 
   task automatic camera_play(int pixels = -1, int bubble = 0, int gap = 70);
-    while (camera_busy) @(camera_busy);
+    while (camera_busy) flag_wait();
     camera_index = 0;
     camera_bubble = bubble;
     if (pixels >= 0) camera_length = pixels;
     camera_busy = 1'b1;
-    while (camera_busy) @(camera_busy);
+    while (camera_busy) flag_wait();
     repeat (gap) @(posedge clk);
   endtask
 
@@ -1154,7 +1152,7 @@ module tb_pda;
   task automatic axi_access(bit write, logic [7:0] address, logic [31:0] data, output int resp,
                             output logic [31:0] rdata, input logic [3:0] strobe = 4'hF,
                             input int aw_delay = 0, input int w_delay = 0);
-    while (axi_lock) @(axi_lock);
+    while (axi_lock) flag_wait();
     axi_lock = 1'b1;
     master_write = write;
     master_address = address;
@@ -1163,7 +1161,7 @@ module tb_pda;
     master_aw_delay = aw_delay;
     master_w_delay = w_delay;
     master_pending = 1'b1;
-    while (master_pending) @(master_pending);
+    while (master_pending) flag_wait();
     resp = master_resp;
     rdata = master_rdata;
     axi_lock = 1'b0;
@@ -1208,6 +1206,16 @@ module tb_pda;
 
   task automatic clk_wait(int count);
     repeat (count) @(posedge clk);
+  endtask
+
+  // Block until a flag of the bench's own changes. Tasks loop on this one
+  // event instead of wait(), which the simulator resumes at every evaluation.
+  // Resets stay out of the list: the simulator keeps one last value of a
+  // signal for all events on it, so a process that changed a reset and then
+  // suspended here would hide that edge from the design.
+  task automatic flag_wait();
+    @(source_busy or camera_busy or master_pending or axi_lock or map_due or map_index or tracker_paused or
+      camera_hold or traffic_stop);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1465,7 +1473,7 @@ module tb_pda;
       fail("no map is due");
       return;
     end
-    while (map_due) @(map_due);
+    while (map_due) flag_wait();
     if (maps_checked != target) fail("map cut short");
     note($sformatf("map %0d checked, %0d word mismatches so far", maps_checked, map_mismatches));
   endtask
@@ -1629,7 +1637,7 @@ module tb_pda;
 
   task automatic pause_tracker();
     camera_hold = 1'b1;
-    while (!tracker_paused) @(tracker_paused);
+    while (!tracker_paused) flag_wait();
   endtask
 
   // Configuration at awkward moments of the sustained run: matrix writes
@@ -1724,7 +1732,7 @@ module tb_pda;
       begin
         while (!detector_done) begin
           tracker_paused = camera_hold;
-          while (camera_hold && !detector_done) @(camera_hold or detector_done);
+          while (camera_hold && !detector_done) flag_wait();
           tracker_paused = 1'b0;
           if (detector_done) break;
           tracker_case(pairs % tracker_cases);
@@ -1912,7 +1920,7 @@ module tb_pda;
 
   task automatic camera_traffic();
     while (!traffic_stop) begin
-      while (camera_hold && !traffic_stop) @(camera_hold or traffic_stop);
+      while (camera_hold && !traffic_stop) flag_wait();
       if (traffic_stop) break;
       camera_random(random_range(0, 1) * 10, random_range(70, 200));
     end
@@ -1993,7 +2001,7 @@ module tb_pda;
         reset_at_phase(1'b1, 1'b0, phase);
         traffic_stop = 1'b1;
       end
-      while (camera_busy) @(camera_busy);
+      while (camera_busy) flag_wait();
       clk_wait(random_range(100, 2000));
       frame_stop();
       check_clean_core($sformatf("round %0d after rst_n", round));
@@ -2126,7 +2134,7 @@ module tb_pda;
       end
       clk_wait(400);
       traffic_stop = 1'b1;
-      while (camera_busy) @(camera_busy);
+      while (camera_busy) flag_wait();
       check_configuration($sformatf("round %0d", round));
       check_status($sformatf("round %0d", round));
       check_errors($sformatf("round %0d", round), 1'b0);
@@ -2139,8 +2147,8 @@ module tb_pda;
     fork
       reg_read(ADDR_NFRAMES, value, resp);
       begin
-        while (!s_axi_rvalid) @(s_axi_rvalid);
-        @(posedge axi_clk);
+        // rvalid reads low at the edge that sets it, so the loop ends one edge after it rises
+        do @(posedge axi_clk); while (!s_axi_rvalid);
         #0.5;
         if (s_axi_rvalid !== 1'b1) fail("read response not held with rready low");
         reset_pulse(1'b0, 1'b1);
@@ -2156,8 +2164,8 @@ module tb_pda;
     fork
       reg_write(8'h30, 32'hFFFF_FFFF, resp);
       begin
-        while (!s_axi_bvalid) @(s_axi_bvalid);
-        @(posedge axi_clk);
+        // bvalid reads low at the edge that sets it, so the loop ends one edge after it rises
+        do @(posedge axi_clk); while (!s_axi_bvalid);
         #0.5;
         if (s_axi_bvalid !== 1'b1) fail("write response not held with bready low");
         reset_pulse(1'b0, 1'b1);
@@ -2229,7 +2237,7 @@ module tb_pda;
       join
       traffic_stop = 1'b1;
       read_expect(ADDR_NFRAMES, 32'd1, 32'hFFFF_FFFF, "first read after both resets");
-      while (camera_busy) @(camera_busy);
+      while (camera_busy) flag_wait();
       frame_wait();
       check_clean_core($sformatf("round %0d", round));
       check_counters($sformatf("round %0d", round));
@@ -2610,7 +2618,7 @@ module tb_pda;
     check_case_bins();
 
     note("rst_n alone halfway through map B");
-    while (map_index < MAP_WORDS / 2) @(map_index);
+    while (map_index < MAP_WORDS / 2) flag_wait();
     reset_at_phase(1'b1, 1'b0, random_range(0, 1));
     check_clean_core("after rst_n in DEMOD");
     check_counters("after rst_n in DEMOD");
