@@ -347,7 +347,7 @@ index 4e5426c..43ff404 100644
  
  endmodule
 diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
-index 2b7ccfd..dae04e5 100644
+index 44c54e4..6e8f2d0 100644
 --- a/tb/tb_pda.sv
 +++ b/tb/tb_pda.sv
 @@ -37,6 +37,7 @@ module tb_pda;
@@ -519,7 +519,7 @@ index 2b7ccfd..dae04e5 100644
    task automatic axi_wait(int count);
      repeat (count) @(posedge axi_clk);
    endtask
-@@ -1565,14 +1692,23 @@ module tb_pda;
+@@ -1575,14 +1702,23 @@ module tb_pda;
    //--------------------------------------------------------------------------
  
    task automatic load_vectors();
@@ -545,7 +545,7 @@ index 2b7ccfd..dae04e5 100644
      for (int c = 0; c < demod_cases; c++) begin
        logic signed [17:0] row [4];
        int unsigned sums [4];
-@@ -1610,6 +1746,7 @@ module tb_pda;
+@@ -1620,6 +1756,7 @@ module tb_pda;
      case (test_name)
        "workload": run_workload();
        "axi": run_axi();
@@ -553,7 +553,7 @@ index 2b7ccfd..dae04e5 100644
        "reset_core": run_reset_core();
        "reset_axi": run_reset_axi();
        "reset_both": run_reset_both();
-@@ -1811,7 +1948,7 @@ module tb_pda;
+@@ -1821,7 +1958,7 @@ module tb_pda;
      read_expect(ADDR_ERROR, 32'd0, 32'hFFFF_FFFF, "ERROR reset value");
      read_expect(ADDR_TRK_RESULT, 32'd0, 32'hFFFF_FFFF, "TRK_RESULT reset value");
      read_expect(ADDR_CMD, 32'd0, 32'hFFFF_FFFF, "CMD reads 0");
@@ -562,7 +562,7 @@ index 2b7ccfd..dae04e5 100644
  
      note("back-to-back reads and writes with ready held high");
      responses_before = b_count;
-@@ -1892,13 +2029,13 @@ module tb_pda;
+@@ -1902,13 +2039,13 @@ module tb_pda;
      note("read-only and unmapped writes");
      foreach (read_only[i]) begin
        read_value(8'(read_only[i]), value);
@@ -579,7 +579,7 @@ index 2b7ccfd..dae04e5 100644
      end
      check_configuration("after read-only writes");
  
-@@ -1973,6 +2110,393 @@ module tb_pda;
+@@ -1983,6 +2120,393 @@ module tb_pda;
      check_counters("at the end");
    endtask
  
@@ -687,7 +687,7 @@ index 2b7ccfd..dae04e5 100644
 +  endfunction
 +
 +  task automatic stream_begin();
-+    while (axi_lock) @(axi_lock);
++    while (axi_lock) flag_wait();
 +    axi_lock = 1'b1;
 +    stream_clear();
 +    stream_on = 1'b1;
@@ -861,7 +861,7 @@ index 2b7ccfd..dae04e5 100644
 +          reset_at_phase(core, !core, phase, core ? 2 * MIN_RESET + 8 : MIN_RESET);
 +        end
 +        begin
-+          wait (!(core ? rst_n : axi_rst_n));
++          while (core ? rst_n : axi_rst_n) @(rst_n or axi_rst_n);
 +          axi_wait(2);
 +          rready_mode = 1;
 +          bready_mode = 1;
@@ -973,7 +973,7 @@ index 2b7ccfd..dae04e5 100644
    //--------------------------------------------------------------------------
    // Traffic used by the reset runs
    //--------------------------------------------------------------------------
-@@ -1990,7 +2514,10 @@ module tb_pda;
+@@ -2000,7 +2524,10 @@ module tb_pda;
      logic [31:0] value;
      int resp;
      while (!traffic_stop) begin
@@ -985,7 +985,7 @@ index 2b7ccfd..dae04e5 100644
        axi_wait(random_range(0, 20));
      end
    endtask
-@@ -2233,7 +2760,7 @@ module tb_pda;
+@@ -2243,7 +2770,7 @@ module tb_pda;
      join
      bready_mode = 1;
      if (resp != LOST) fail($sformatf("write cut by axi_rst_n answered %0d", resp));

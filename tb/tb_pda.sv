@@ -822,7 +822,7 @@ module tb_pda;
   task automatic frame_start(int state, int kind, int unsigned pixels = FRAME_PIXELS, bit with_sof = 1'b1,
                              int unsigned first = 0, int bubble = 0, logic [11:0] value = 12'd0,
                              int share = 0, int shares = 1);
-    wait (!source_busy);
+    while (source_busy) flag_wait();
     source_frame_state = 2'(state);
     source_kind = kind;
     source_begin = first;
@@ -848,13 +848,13 @@ module tb_pda;
 
   // Hold pix_valid low for the given cycles before one pixel of the next frame
   task automatic frame_pause(int unsigned position, int cycles);
-    wait (!source_busy);
+    while (source_busy) flag_wait();
     source_pause_at = position;
     source_pause = cycles;
   endtask
 
   task automatic frame_wait();
-    wait (!source_busy);
+    while (source_busy) flag_wait();
   endtask
 
   task automatic frame_send(int state, int kind, int unsigned pixels = FRAME_PIXELS, bit with_sof = 1'b1,
@@ -867,7 +867,7 @@ module tb_pda;
   task automatic frame_stop();
     if (source_busy) begin
       source_abort = 1'b1;
-      wait (!source_busy);
+      while (source_busy) flag_wait();
     end
   endtask
 
@@ -928,12 +928,12 @@ module tb_pda;
   endfunction
 
   task automatic camera_play(int pixels = -1, int bubble = 0, int gap = 70);
-    wait (!camera_busy);
+    while (camera_busy) flag_wait();
     camera_index = 0;
     camera_bubble = bubble;
     if (pixels >= 0) camera_length = pixels;
     camera_busy = 1'b1;
-    wait (!camera_busy);
+    while (camera_busy) flag_wait();
     repeat (gap) @(posedge clk);
   endtask
 
@@ -1170,7 +1170,7 @@ module tb_pda;
   task automatic axi_access(bit write, logic [7:0] address, logic [31:0] data, output int resp,
                             output logic [31:0] rdata, input logic [3:0] strobe = 4'hF,
                             input int aw_delay = 0, input int w_delay = 0);
-    while (axi_lock) @(axi_lock);
+    while (axi_lock) flag_wait();
     axi_lock = 1'b1;
     master_write = write;
     master_address = address;
@@ -1179,7 +1179,7 @@ module tb_pda;
     master_aw_delay = aw_delay;
     master_w_delay = w_delay;
     master_pending = 1'b1;
-    wait (!master_pending);
+    while (master_pending) flag_wait();
     resp = master_resp;
     rdata = master_rdata;
     axi_lock = 1'b0;
@@ -1224,6 +1224,16 @@ module tb_pda;
 
   task automatic clk_wait(int count);
     repeat (count) @(posedge clk);
+  endtask
+
+  // Block until a flag of the bench's own changes. Tasks loop on this one
+  // event instead of wait(), which the simulator resumes at every evaluation.
+  // Resets stay out of the list: the simulator keeps one last value of a
+  // signal for all events on it, so a process that changed a reset and then
+  // suspended here would hide that edge from the design.
+  task automatic flag_wait();
+    @(source_busy or camera_busy or master_pending or axi_lock or map_due or map_index or tracker_paused or
+      camera_hold or traffic_stop);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1484,14 +1494,14 @@ module tb_pda;
       fail("no map is due");
       return;
     end
-    wait (!map_due);
+    while (map_due) flag_wait();
     if (maps_checked != target) fail("map cut short");
     note($sformatf("map %0d checked, %0d word mismatches so far", maps_checked, map_mismatches));
   endtask
 
   // Hold stokes_ready low for a few cycles once the map reaches the given word
   task automatic stokes_pause(int word, int cycles);
-    wait (map_index >= word);
+    while (map_index < word) flag_wait();
     note($sformatf("stokes_ready low for %0d cycles at word %0d", cycles, map_index));
     stokes_mode = 0;
     clk_wait(cycles);
@@ -1657,7 +1667,7 @@ module tb_pda;
 
   task automatic pause_tracker();
     camera_hold = 1'b1;
-    wait (tracker_paused);
+    while (!tracker_paused) flag_wait();
   endtask
 
   // Configuration at awkward moments of the sustained run: matrix writes
@@ -1763,7 +1773,7 @@ module tb_pda;
       begin
         while (!detector_done) begin
           tracker_paused = camera_hold;
-          wait (!camera_hold || detector_done);
+          while (camera_hold && !detector_done) flag_wait();
           tracker_paused = 1'b0;
           if (detector_done) break;
           tracker_case(pairs % tracker_cases);
@@ -1980,7 +1990,7 @@ module tb_pda;
 
   task automatic camera_traffic();
     while (!traffic_stop) begin
-      wait (!camera_hold || traffic_stop);
+      while (camera_hold && !traffic_stop) flag_wait();
       if (traffic_stop) break;
       camera_random(random_range(0, 1) * 10, random_range(70, 200));
     end
@@ -2050,7 +2060,7 @@ module tb_pda;
         fork
           reset_at_phase(1'b1, 1'b0, phase);
           begin
-            wait (!rst_n);
+            while (rst_n) @(rst_n);
             frame_start(1, KIND_RANDOM, 8 * 1024);
           end
         join
@@ -2061,7 +2071,7 @@ module tb_pda;
         reset_at_phase(1'b1, 1'b0, phase);
         traffic_stop = 1'b1;
       end
-      wait (!camera_busy);
+      while (camera_busy) flag_wait();
       clk_wait(random_range(100, 2000));
       frame_stop();
       check_clean_core($sformatf("round %0d after rst_n", round));
@@ -2103,13 +2113,13 @@ module tb_pda;
       fork
         reset_at_phase(1'b1, 1'b0, lead % 2);
         begin
-          wait (!rst_n);
+          while (rst_n) @(rst_n);
           clk_wait(MIN_RESET - lead);
           reg_write(ADDR_ERROR, 32'h1F, resp);
         end
         begin
-          wait (!rst_n);
-          wait (rst_n);
+          while (rst_n) @(rst_n);
+          while (!rst_n) @(rst_n);
           frame_send(0, KIND_RANDOM, 1, 1'b0);
         end
       join
@@ -2194,7 +2204,7 @@ module tb_pda;
       end
       clk_wait(400);
       traffic_stop = 1'b1;
-      wait (!camera_busy);
+      while (camera_busy) flag_wait();
       check_configuration($sformatf("round %0d", round));
       check_status($sformatf("round %0d", round));
       check_errors($sformatf("round %0d", round), 1'b0);
@@ -2207,8 +2217,8 @@ module tb_pda;
     fork
       reg_read(ADDR_NFRAMES, value, resp);
       begin
-        wait (s_axi_rvalid);
-        @(posedge axi_clk);
+        // rvalid reads low at the edge that sets it, so the loop ends one edge after it rises
+        do @(posedge axi_clk); while (!s_axi_rvalid);
         #0.5;
         if (s_axi_rvalid !== 1'b1) fail("read response not held with rready low");
         reset_pulse(1'b0, 1'b1);
@@ -2224,8 +2234,8 @@ module tb_pda;
     fork
       reg_write(8'h30, 32'hFFFF_FFFF, resp);
       begin
-        wait (s_axi_bvalid);
-        @(posedge axi_clk);
+        // bvalid reads low at the edge that sets it, so the loop ends one edge after it rises
+        do @(posedge axi_clk); while (!s_axi_bvalid);
         #0.5;
         if (s_axi_bvalid !== 1'b1) fail("write response not held with bready low");
         reset_pulse(1'b0, 1'b1);
@@ -2371,13 +2381,13 @@ module tb_pda;
           end
         end
         begin
-          wait (!rst_n);
+          while (rst_n) @(rst_n);
           frame_start(2, KIND_RANDOM, 64, 1'b0);
         end
       join
       traffic_stop = 1'b1;
       read_expect(ADDR_NFRAMES, 32'd1, 32'hFFFF_FFFF, "first read after both resets");
-      wait (!camera_busy);
+      while (camera_busy) flag_wait();
       frame_wait();
       check_clean_core($sformatf("round %0d", round));
       check_counters($sformatf("round %0d", round));
@@ -2758,7 +2768,7 @@ module tb_pda;
     check_case_bins();
 
     note("rst_n alone halfway through map B");
-    wait (map_index >= MAP_WORDS / 2);
+    while (map_index < MAP_WORDS / 2) flag_wait();
     reset_at_phase(1'b1, 1'b0, random_range(0, 1));
     check_clean_core("after rst_n in DEMOD");
     check_counters("after rst_n in DEMOD");
@@ -2807,7 +2817,7 @@ module tb_pda;
     note("next frame chained to the closing one: its first pixel is taken before pix_ready falls");
     frame_start(3, KIND_DESIGNED);
     frame_chain(0, FRAME_PIXELS);
-    wait (map_due);
+    while (!map_due) flag_wait();
     clk_wait(2);
     if (!held_pixel) fail("the pixel after the closing one was not taken before pix_ready fell");
     check_case_bins();
