@@ -232,6 +232,20 @@ def maximum_difference_pair():
     return reference, [model.PIXEL_MAX] * (model.REGION * model.REGION)
 
 
+# Match the live patch at (+2, +1), with one bright reference pixel in the last column, so that
+# (+1, +1) and the rest of that row of shifts sum to 1
+def pair_bit_zero_pair():
+    reference = []
+    for v in range(model.REGION):
+        for u in range(model.REGION):
+            reference.append(50 + 140 * v + (1 if (u, v) == (model.REGION - 1, 10) else 0))
+    live = []
+    for v in range(model.REGION):
+        for u in range(model.REGION):
+            live.append(reference[min(v + 1, model.REGION - 1) * model.REGION + min(u + 2, model.REGION - 1)])
+    return reference, live
+
+
 GRANULATION_SHIFTS = [
     (0.0, 0.0), (0.25, -0.2), (-0.7, 0.45), (1.3, -1.4),
     (-1.45, 0.9), (0.6, 1.35), (-1.0, -1.0),
@@ -255,6 +269,7 @@ def tracker_cases():
         name = "granulation on the border, shift (%+.2f, %+.2f)" % (shift_x, shift_y)
         border = (abs(shift_x) > 2.0, abs(shift_y) > 2.0)
         cases.append((name, granulation_pair(7200 + number, shift_x, shift_y), border))
+    cases.append(("minimum at (+2, +1), (+1, +1) one above it", pair_bit_zero_pair(), (True, False)))
     return cases
 
 

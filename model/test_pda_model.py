@@ -302,6 +302,15 @@ def test_ramp_ties():
     assert model.result_word(result) == 0x00017800
 
 
+def test_pair_bit_zero():
+    # (+1, +1) sums to 1 and (+2, +1) to 0, so only bit 0 parts the two shifts of one pair
+    result = model.track(*gen_cases.pair_bit_zero_pair())
+    assert [result.sads[model.shift_index(dx, 1)] for dx in range(-2, 3)] == [1, 1, 1, 1, 0]
+    assert min(value for index, value in enumerate(result.sads) if index // 5 != 3) > 1
+    assert (result.x, result.y, result.border_x, result.border_y) == (32, 16, True, False)
+    assert model.result_word(result) == 0x00051020
+
+
 def test_integer_shift_sign():
     rng = random.Random(11)
     field = [[rng.randint(0, 4095) for _ in range(32)] for _ in range(32)]
