@@ -739,14 +739,15 @@ cycles), so that the other domain's synchronizers see it.
      - Clears the core: the accumulation (ALIGN after release), the map in
        progress and its output stage, the tracker with both complete flags,
        the error bits, the counters, the core's copies of the configuration
-       and the configuration registers themselves. ``pix_ready``,
-       ``stokes_valid`` and ``mir_valid`` are low while it is low. A command
-       in flight when it asserts is lost. For 3 cycles after release the core
-       ignores commands and reports CORE_READY low, until its synchronizers
-       have refilled. The bank contents are not cleared, since the first
-       frame of each state writes without reading. The AXI slave and its
-       response registers are not reset by ``rst_n``: reads are answered
-       while it is low, and writes get the responses of the AXI section.
+       and the configuration registers themselves. STATUS.LIVE_SEL is 0 after
+       it. ``pix_ready``, ``stokes_valid`` and ``mir_valid`` are low while it
+       is low. A command in flight when it asserts is lost. For 3 cycles after
+       release the core ignores commands and reports CORE_READY low, until its
+       synchronizers have refilled. The bank contents are not cleared, since
+       the first frame of each state writes without reading. The AXI slave
+       and its response registers are not reset by ``rst_n``: reads are
+       answered while it is low, and writes get the responses of the AXI
+       section.
    * - ``axi_rst_n``
      - Clears the AXI slave: the accesses in progress, their responses and
        the command path (AXI slave in reset). It changes nothing in the core

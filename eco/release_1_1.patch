@@ -3,10 +3,10 @@ Release 1.1: error responses of the AXI4-Lite slave
 make eco-src applies this patch with patch -p1 to a copy of rtl, tb, model and tests.
 
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 792f5b5..fc19d40 100644
+index a7f59ef..99bda1e 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -292,9 +292,31 @@ def tracker_text(log=None):
+@@ -307,9 +307,31 @@ def tracker_text(log=None):
      return "\n".join(lines) + "\n"
  
  
@@ -128,10 +128,10 @@ index 3b0eb38..59edfa4 100644
 +        return AxiResponse(SLVERR, WRITE_IGNORED)
 +    return AxiResponse(OKAY, WRITE_TAKES_EFFECT)
 diff --git a/model/test_pda_model.py b/model/test_pda_model.py
-index 0d4fc8c..755e75b 100644
+index b8d948f..5285587 100644
 --- a/model/test_pda_model.py
 +++ b/model/test_pda_model.py
-@@ -320,11 +320,119 @@ def test_granulation_estimate(number, shift):
+@@ -329,11 +329,119 @@ def test_granulation_estimate(number, shift):
      assert abs(result.y / 16 - shift[1]) <= 0.2
  
  
@@ -251,7 +251,7 @@ index 0d4fc8c..755e75b 100644
  ])
  def test_cases_are_current(name, build):
      path = os.path.join(gen_cases.CASES_DIR, name)
-@@ -376,3 +484,15 @@ def test_tracker_file_as_read():
+@@ -385,3 +493,15 @@ def test_tracker_file_as_read():
          assert max(block[:1568]) <= 4095
          word = model.result_word(model.track(block[:784], block[784:1568]))
          assert block[1568] == word and word & 0x30000 == 0x10000
@@ -347,7 +347,7 @@ index 4e5426c..43ff404 100644
  
  endmodule
 diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
-index 89ae48d..9a28e8f 100644
+index a010180..4ec22d1 100644
 --- a/tb/tb_pda.sv
 +++ b/tb/tb_pda.sv
 @@ -37,6 +37,7 @@ module tb_pda;
@@ -519,7 +519,7 @@ index 89ae48d..9a28e8f 100644
    task automatic axi_wait(int count);
      repeat (count) @(posedge axi_clk);
    endtask
-@@ -1555,14 +1682,23 @@ module tb_pda;
+@@ -1551,14 +1678,23 @@ module tb_pda;
    //--------------------------------------------------------------------------
  
    task automatic load_vectors();
@@ -545,7 +545,7 @@ index 89ae48d..9a28e8f 100644
      for (int c = 0; c < demod_cases; c++) begin
        logic signed [17:0] row [4];
        int unsigned sums [4];
-@@ -1600,6 +1736,7 @@ module tb_pda;
+@@ -1596,6 +1732,7 @@ module tb_pda;
      case (test_name)
        "workload": run_workload();
        "axi": run_axi();
@@ -553,7 +553,7 @@ index 89ae48d..9a28e8f 100644
        "reset_core": run_reset_core();
        "reset_axi": run_reset_axi();
        "reset_both": run_reset_both();
-@@ -1790,7 +1927,7 @@ module tb_pda;
+@@ -1786,7 +1923,7 @@ module tb_pda;
      read_expect(ADDR_ERROR, 32'd0, 32'hFFFF_FFFF, "ERROR reset value");
      read_expect(ADDR_TRK_RESULT, 32'd0, 32'hFFFF_FFFF, "TRK_RESULT reset value");
      read_expect(ADDR_CMD, 32'd0, 32'hFFFF_FFFF, "CMD reads 0");
@@ -562,7 +562,7 @@ index 89ae48d..9a28e8f 100644
  
      note("back-to-back reads and writes with ready held high");
      responses_before = b_count;
-@@ -1871,13 +2008,13 @@ module tb_pda;
+@@ -1867,13 +2004,13 @@ module tb_pda;
      note("read-only and unmapped writes");
      foreach (read_only[i]) begin
        read_value(8'(read_only[i]), value);
@@ -579,7 +579,7 @@ index 89ae48d..9a28e8f 100644
      end
      check_configuration("after read-only writes");
  
-@@ -1952,6 +2089,393 @@ module tb_pda;
+@@ -1948,6 +2085,393 @@ module tb_pda;
      check_counters("at the end");
    endtask
  
@@ -973,7 +973,7 @@ index 89ae48d..9a28e8f 100644
    //--------------------------------------------------------------------------
    // Traffic used by the reset runs
    //--------------------------------------------------------------------------
-@@ -1969,7 +2493,10 @@ module tb_pda;
+@@ -1965,7 +2489,10 @@ module tb_pda;
      logic [31:0] value;
      int resp;
      while (!traffic_stop) begin
@@ -985,7 +985,7 @@ index 89ae48d..9a28e8f 100644
        axi_wait(random_range(0, 20));
      end
    endtask
-@@ -2212,7 +2739,7 @@ module tb_pda;
+@@ -2208,7 +2735,7 @@ module tb_pda;
      join
      bready_mode = 1;
      if (resp != LOST) fail($sformatf("write cut by axi_rst_n answered %0d", resp));

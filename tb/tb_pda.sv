@@ -416,7 +416,6 @@ module tb_pda;
   bit reference_known [2];
   bit complete [2];
   int live;
-  bit live_select_known;
   bit live_select_offset;
   bit swap_pending;
   logic [31:0] patch_in_use;
@@ -567,7 +566,8 @@ module tb_pda;
     complete[1] = 1'b0;
     reference_known[0] = 1'b0;
     reference_known[1] = 1'b0;
-    live_select_known = 1'b0;
+    // LIVE_SEL is 0 after rst_n, whichever reference the bench calls live
+    live_select_offset = live[0];
     swap_pending = 1'b0;
     patch_in_use = 32'h0002_0002;
     camera_frame_open = 1'b0;
@@ -1281,12 +1281,8 @@ module tb_pda;
     if (status[1] !== busy) fail($sformatf("%s: APPLY_BUSY %0b, expected %0b", where, status[1], busy));
     if (int'(status[3:2]) != acc_state)
       fail($sformatf("%s: ACC_STATE %0d, expected %0d", where, status[3:2], acc_state));
-    if (!live_select_known) begin
-      live_select_known = 1'b1;
-      live_select_offset = status[4] ^ live[0];
-    end else if (status[4] !== (live[0] ^ live_select_offset)) begin
+    if (status[4] !== (live[0] ^ live_select_offset))
       fail($sformatf("%s: LIVE_SEL %0b, expected %0b", where, status[4], live[0] ^ live_select_offset));
-    end
     if (status[5] !== complete[live]) fail($sformatf("%s: LIVE_COMPLETE %0b, expected %0b", where, status[5], complete[live]));
     if (status[6] !== complete[1 - live]) fail($sformatf("%s: SPARE_COMPLETE %0b, expected %0b", where, status[6], complete[1 - live]));
     if (status[7] !== swap_pending) fail($sformatf("%s: SWAP_PENDING %0b, expected %0b", where, status[7], swap_pending));
