@@ -347,7 +347,7 @@ index 4e5426c..43ff404 100644
  
  endmodule
 diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
-index a010180..4ec22d1 100644
+index 49ff661..fb41c74 100644
 --- a/tb/tb_pda.sv
 +++ b/tb/tb_pda.sv
 @@ -37,6 +37,7 @@ module tb_pda;
@@ -579,7 +579,7 @@ index a010180..4ec22d1 100644
      end
      check_configuration("after read-only writes");
  
-@@ -1948,6 +2085,393 @@ module tb_pda;
+@@ -1957,6 +2094,393 @@ module tb_pda;
      check_counters("at the end");
    endtask
  
@@ -973,7 +973,7 @@ index a010180..4ec22d1 100644
    //--------------------------------------------------------------------------
    // Traffic used by the reset runs
    //--------------------------------------------------------------------------
-@@ -1965,7 +2489,10 @@ module tb_pda;
+@@ -1974,7 +2498,10 @@ module tb_pda;
      logic [31:0] value;
      int resp;
      while (!traffic_stop) begin
@@ -985,7 +985,7 @@ index a010180..4ec22d1 100644
        axi_wait(random_range(0, 20));
      end
    endtask
-@@ -2208,7 +2735,7 @@ module tb_pda;
+@@ -2217,7 +2744,7 @@ module tb_pda;
      join
      bready_mode = 1;
      if (resp != LOST) fail($sformatf("write cut by axi_rst_n answered %0d", resp));

@@ -1905,6 +1905,15 @@ module tb_pda;
     check_errors("after clearing the rest", 1'b0);
     read_expect(ADDR_ERROR, 32'd0, 32'hFFFF_FFFF, "ERROR cleared again");
 
+    note("SWAP and START refused with APPLY while APPLY_BUSY, the core in ALIGN");
+    write_ok(ADDR_IDLE, 32'd20000);
+    frame_send(0, KIND_RANDOM, 1, 1'b0);
+    write_ok(ADDR_CMD, CMD_APPLY);
+    write_expect(ADDR_CMD, CMD_APPLY | CMD_SWAP | CMD_START, SLVERR, "APPLY, SWAP and START while APPLY_BUSY");
+    wait_apply_done();
+    check_status("after a refused SWAP and START");
+    check_errors("after a refused SWAP and START");
+
     note("a write right after APPLY");
     write_ok(ADDR_IDLE, 32'd300);
     write_ok(ADDR_CMD, CMD_APPLY);
