@@ -657,10 +657,45 @@ bit outside its fields, except ``MATRIX``, whose bits 31:18 repeat bit 17. A
 write to ``CMD`` or ``ERROR`` whose field bits are all 0 gets the response of
 any other write to that register and has no effect.
 
-Register reads of core status (``STATUS``, ``ERROR``, ``FRAMES``,
-``DISCARDS``, ``MAPS``, ``TRK_RESULT``) show the core's values about four AXI
-cycles late. A read in the first cycles after either reset may show the reset
-values of these fields.
+Status timing
+~~~~~~~~~~~~~
+
+Reads of core status (``STATUS``, ``ERROR``, ``FRAMES``, ``DISCARDS``,
+``MAPS`` and ``TRK_RESULT``) show the core's values a few cycles late, because
+every status bit crosses into ``axi_clk`` through a synchronizer. A field of
+more than one bit is shown once two successive ``axi_clk`` samples of it
+agree, so a read never shows a mix of two values of the field. These fields
+are ACC_STATE, the bits of ``ERROR``, the four counts of ``FRAMES`` together,
+``DISCARDS``, ``MAPS`` and ``TRK_RESULT``.
+
+Count the ``clk`` cycle in which the core's value of a field changes as cycle
+0, and the first cycle in which ``s_axi_rvalid`` is high for a read as cycle
+n. For a field of more than one bit, a read with n up to 7 shows the earlier
+value and a read with n of 10 or more shows the new one. With n of 8 or 9 it
+shows one of the two. This freedom is on purpose. A change in a cycle that
+starts with an ``axi_clk`` edge is sampled at that edge in a zero-delay
+simulation, and one edge later in the hardware, where the crossing is timed
+from one edge to the next and repaired for hold against the lag of
+``axi_clk``. The one-bit fields of ``STATUS`` are shown one ``axi_clk`` cycle
+sooner (the earlier value up to n = 5, the new one from n = 8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Field
+     - Cycle 0
+   * - ``TRK_RESULT``
+     - The cycle in which ``mir_valid`` is high for the result, cycle 10 of
+       the tracker latency. A result that is not sent reaches the core's
+       ``TRK_RESULT`` in the same cycle.
+   * - ``FRAMES``, ``DISCARDS``
+     - For a frame that is counted or discarded, the second cycle after the
+       transfer of its last pixel.
+
+The other status fields change a few cycles after their events, in cycles
+that this page leaves open. A read in the first cycles after either reset may
+show the reset values of the status fields.
 
 Apply
 ~~~~~

@@ -305,6 +305,7 @@ module tb_pda;
   int unsigned frame_sum [BINS];
   int unsigned bank_sum [4][BINS];
   int frames_completed = 0;
+  longint frame_end_cycle = -1;
 
   // expected map
   int expected_map [MAP_WORDS];
@@ -344,6 +345,7 @@ module tb_pda;
   function automatic void close_frame();
     frame_open = 1'b0;
     frames_completed++;
+    frame_end_cycle = cycle;
     if (acc_state == ACCUM && !frame_discard) begin
       if (acc_kept == 0) acc_n = frame_sof_n;
       if (acc_frames[frame_state] == 0)
@@ -429,6 +431,7 @@ module tb_pda;
   bit region_early;
   logic [31:0] expected_result;
   int expected_result_mode;
+  longint result_cycle = -1;
   int results_sent = 0;
   int results_checked = 0;
   int swaps_done = 0;
@@ -472,6 +475,7 @@ module tb_pda;
     bit sent = whole && complete[live];
     bit known = reference_known[live] && reference_known[spare] && !region_early;
     word = track_word(reference[live], reference[spare], patch_size);
+    result_cycle = cycle + TRACKER_LATENCY;
     if (sent) begin
       mirror_expect_t entry;
       entry.pixel_cycle = cycle;
@@ -1217,6 +1221,39 @@ module tb_pda;
       fail($sformatf("%s: %02h reads %08h, expected %08h (mask %08h)", what, address, data, expected, mask));
   endtask
 
+  // Read so that s_axi_rvalid is first high in the target cycle, or in the next where the axi_clk
+  // edges fall so, and give the cycle in which it was. The read leaves eight cycles before.
+  task automatic read_in_cycle(logic [7:0] address, longint target, output logic [31:0] data,
+                               output longint first);
+    int resp;
+    @(posedge axi_clk);
+    while (cycle < target - 10) @(posedge axi_clk);
+    #1;
+    reg_read(address, data, resp);
+    first = cycle - 2;
+    if (resp != OKAY) fail($sformatf("timed read of %02h gave response %0d", address, resp));
+    if (first > target + 1)
+      fail($sformatf("timed read of %02h answered in cycle %0d, meant for %0d", address, first, target));
+  endtask
+
+  // Judge a status read answered distance cycles after the core's value changed from previous to
+  // current: up to 7 it shows previous, from 10 current, in between either, and never a mix.
+  function automatic void status_window(string name, longint distance, logic [31:0] timed, logic [31:0] previous,
+                                        logic [31:0] current);
+    note($sformatf("%s read %0d cycles after its change: %08h, from %08h to %08h", name, distance, timed, previous,
+                   current));
+    if (previous === current) fail($sformatf("%s did not change, so its timed read shows nothing", name));
+    if (distance <= 7 && timed !== previous)
+      fail($sformatf("%s read %0d cycles after its change shows %08h, expected the earlier %08h", name, distance,
+                     timed, previous));
+    else if (distance >= 10 && timed !== current)
+      fail($sformatf("%s read %0d cycles after its change shows %08h, expected the new %08h", name, distance, timed,
+                     current));
+    else if (timed !== previous && timed !== current)
+      fail($sformatf("%s read %0d cycles after its change shows %08h, neither %08h nor %08h", name, distance, timed,
+                     previous, current));
+  endfunction
+
   task automatic axi_wait(int count);
     repeat (count) @(posedge axi_clk);
   endtask
@@ -1686,6 +1723,27 @@ module tb_pda;
     camera_hold = 1'b0;
   endtask
 
+  // Read DISCARDS just before the count of the frame in progress shows, then after. The frame runs
+  // without a pause, so its last pixel is transferred a fixed number of cycles after the marker.
+  task automatic discard_timing();
+    logic [31:0] previous;
+    logic [31:0] timed;
+    logic [31:0] current;
+    longint first;
+    longint marker;
+    wait (source_position >= source_end - 50000);
+    pause_tracker();
+    read_value(ADDR_DISCARDS, previous);
+    wait (source_position >= source_end - 32);
+    marker = cycle;
+    read_in_cycle(ADDR_DISCARDS, marker + 40, timed, first);
+    frame_wait();
+    settle();
+    read_value(ADDR_DISCARDS, current);
+    status_window("DISCARDS", first - (frame_end_cycle + 2), timed, previous, current);
+    camera_hold = 1'b0;
+  endtask
+
   task automatic run_workload();
     bit detector_done = 1'b0;
     int pairs = 0;
@@ -1714,8 +1772,9 @@ module tb_pda;
             if (f == 1 && s == 3) frame_chain(0, 1);
             frame_wait();
             if (f == 1 && s == 0) begin
-              note("third frame of state 0 at 4095, discarded");
-              frame_send(0, KIND_CONSTANT, FRAME_PIXELS, 1'b1, 0, 0, 12'd4095);
+              note("third frame of state 0 at 4095, discarded, DISCARDS read as it counts the frame");
+              frame_start(0, KIND_CONSTANT, FRAME_PIXELS, 1'b1, 0, 0, 12'd4095);
+              discard_timing();
             end
           end
         check_case_bins();
@@ -2525,6 +2584,43 @@ module tb_pda;
   // tracker: references, swaps, patch moves, cases
   //--------------------------------------------------------------------------
 
+  // Read TRK_RESULT once a frame at a chosen distance from the cycle of the frame's result. Whole and
+  // short-row frames alternate, so that SENT changes with every result, and the frames start in both
+  // phases of axi_clk.
+  task automatic result_timing(int frames, int nearest);
+    logic [31:0] previous;
+    logic [31:0] timed;
+    logic [31:0] current;
+    longint first;
+    longint due;
+    read_value(ADDR_TRK_RESULT, previous);
+    for (int i = 0; i < frames; i++) begin
+      longint seen = result_cycle;
+      bit whole = i % 2 == 0;
+      region_random();
+      camera_build(camera_frame_width, camera_frame_height, patch_column, patch_row, 1'b1, whole ? -1 : 12,
+                   camera_frame_width - 8);
+      fork
+        begin
+          @(posedge axi_clk);
+          clk_wait(i % 2);
+          #1;
+          camera_play(-1, 0, 80);
+        end
+        begin
+          wait (result_cycle != seen);
+          due = result_cycle;
+          read_in_cycle(ADDR_TRK_RESULT, due + nearest + i, timed, first);
+        end
+      join
+      settle();
+      read_value(ADDR_TRK_RESULT, current);
+      status_window("TRK_RESULT", first - due, timed, previous, current);
+      previous = current;
+    end
+    check_errors("short-row frames");
+  endtask
+
   task automatic run_tracker();
     logic [31:0] value;
     watchdog_cycles = 900_000;
@@ -2656,6 +2752,9 @@ module tb_pda;
     note("patch at (2, 2) again");
     patch_set(2, 2, 28, 28);
     for (int c = 0; c < tracker_cases; c += 3) tracker_case(c, 20);
+
+    note("TRK_RESULT read around the cycle of each result");
+    result_timing(12, 2);
     check_errors("at the end");
     check_status("at the end");
   endtask
