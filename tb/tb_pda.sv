@@ -2621,6 +2621,62 @@ module tb_pda;
     check_errors("short-row frames");
   endtask
 
+  int swaps_at_end;
+  int swaps_pending;
+
+  // Offer a SWAP that crosses into the core near the end of a region: its write leaves axi_offset
+  // cycles after an axi_clk edge, and the camera frame starts clk_offset cycles after that edge.
+  // The swap acts exactly once, at this region's end or at the next.
+  task automatic swap_at_region_end(int axi_offset, int clk_offset);
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    int resp;
+    int live_before = live;
+    bit changed;
+    status_read(status_before);
+    region_random();
+    camera_build(camera_frame_width, camera_frame_height, patch_column, patch_row, 1'b1);
+    fork
+      begin
+        @(posedge axi_clk);
+        clk_wait(clk_offset);
+        #1;
+        camera_play(-1, 0, 100);
+      end
+      begin
+        @(posedge axi_clk);
+        axi_wait(axi_offset);
+        #1;
+        reg_write(ADDR_CMD, CMD_SWAP, resp);
+      end
+    join
+    if (resp != OKAY) fail($sformatf("SWAP near a region's end gave response %0d", resp));
+    settle();
+    status_read(status_after);
+    changed = status_after[4] !== status_before[4];
+    note($sformatf("SWAP %0d axi_clk and %0d clk cycles in: %s", axi_offset, clk_offset,
+                   changed ? string'("swapped at this region's end") : string'("pending")));
+    if (changed) swaps_at_end++;
+    else swaps_pending++;
+    if (changed == status_after[7])
+      fail($sformatf("SWAP near a region's end: LIVE_SEL %s and SWAP_PENDING %0b",
+                     changed ? string'("changed") : string'("kept"), status_after[7]));
+
+    // Follow the block where the response and the region's end came too close for the bench to order
+    if (changed && live == live_before) begin
+      live = 1 - live;
+      swaps_done++;
+      swap_pending = 1'b0;
+    end else if (!changed && live != live_before) begin
+      live = live_before;
+      swaps_done--;
+      swap_pending = 1'b1;
+    end
+    camera_random(0, 100);
+    settle();
+    check_status($sformatf("region after a SWAP %0d axi_clk and %0d clk cycles in", axi_offset, clk_offset));
+  endtask
+
   task automatic run_tracker();
     logic [31:0] value;
     watchdog_cycles = 900_000;
@@ -2755,6 +2811,16 @@ module tb_pda;
 
     note("TRK_RESULT read around the cycle of each result");
     result_timing(12, 2);
+
+    // The write leaving 387 axi_clk cycles in meets the region's end, as the crossing and the camera
+    // pipeline fall, so the steps around it see both outcomes.
+    note("SWAP offered around the end of a region");
+    swaps_at_end = 0;
+    swaps_pending = 0;
+    for (int step = 0; step < 10; step++) swap_at_region_end(385 + step / 2, step % 2);
+    if (swaps_at_end == 0 || swaps_pending == 0)
+      fail($sformatf("SWAP steps around the region's end: %0d swapped there, %0d left pending", swaps_at_end,
+                     swaps_pending));
     check_errors("at the end");
     check_status("at the end");
   endtask
