@@ -827,8 +827,12 @@ slave forgets the half that it accepted, so a write after the release needs
 both its address and its data. A write to a configuration register takes
 effect at the edge at which its response is raised, so one whose response
 was waiting on the port has changed the register, and one cut earlier has
-not. The first access after the release gets its own response and data, as
-the AXI4-Lite slave section gives them.
+not. A write to ``CMD`` or ``ERROR`` whose response has been raised reaches
+the core if a rising edge of ``clk`` comes between the response and the fall
+of ``axi_rst_n``, and the core then acts on it as on one whose response was
+taken. If ``axi_rst_n`` falls in the ``clk`` cycle in which the response is
+raised, the command is lost. The first access after the release gets its own
+response and data, as the AXI4-Lite slave section gives them.
 
 Scan
 ----

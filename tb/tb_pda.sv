@@ -2440,6 +2440,11 @@ module tb_pda;
   //--------------------------------------------------------------------------
 
   int sweep_span = 36;
+  realtime clk_rose_at = 0;
+  realtime bvalid_rose_at = 0;
+
+  always @(posedge clk) clk_rose_at = $realtime;
+  always @(posedge s_axi_bvalid) bvalid_rose_at = $realtime;
 
   task automatic sweep_command(int bits, bit core, int offset);
     int resp;
@@ -2447,6 +2452,8 @@ module tb_pda;
     int measured;
     int old_idle;
     int new_idle;
+    realtime began;
+    bit acted;
 
     // preconditions
     if (bits == CMD_START) begin
@@ -2471,14 +2478,18 @@ module tb_pda;
     end
 
     // command with a reset placed offset cycles after the write starts
+    began = $realtime;
     fork
       reg_write(ADDR_CMD, 32'(bits), resp);
       begin
         clk_wait(offset);
         #(axi_lag_ns + 0.5);
+        // A command whose response is cut reaches the core when a clk edge came between the two
+        acted = bvalid_rose_at > began && clk_rose_at > bvalid_rose_at;
         reset_pulse(core, !core, MIN_RESET);
       end
     join
+    if (resp == OKAY) acted = 1'b1;
     wait_core_ready();
     settle();
 
@@ -2500,6 +2511,9 @@ module tb_pda;
     if (bits == CMD_START) begin
       if (value[3:2] != 2'(ALIGN) && value[3:2] != 2'(ACCUM)) fail("sweep START: bad ACC_STATE");
       if (resp == OKAY && value[3:2] == 2'(ALIGN)) note("START answered OKAY was cut by axi_rst_n");
+      if ((value[3:2] == 2'(ACCUM)) != acted)
+        fail($sformatf("sweep START at offset %0d: ACC_STATE %0d, the command %s", offset, value[3:2],
+                       acted ? string'("reached the core") : string'("was cut")));
       acc_state = int'(value[3:2]);
       check_status("sweep after START and axi_rst_n");
       command(CMD_START);
@@ -2507,6 +2521,9 @@ module tb_pda;
       check_status("sweep after a second START");
     end else if (bits == CMD_SWAP) begin
       if (resp == OKAY && !value[7]) note("SWAP answered OKAY was cut by axi_rst_n");
+      if (value[7] != acted)
+        fail($sformatf("sweep SWAP at offset %0d: SWAP_PENDING %0b, the command %s", offset, value[7],
+                       acted ? string'("reached the core") : string'("was cut")));
       swap_pending = value[7];
       check_status("sweep after SWAP and axi_rst_n");
       camera_random(0, 64);
@@ -2524,6 +2541,9 @@ module tb_pda;
       else if (measured >= old_idle && measured <= old_idle + 60) core_idle = old_idle;
       else fail($sformatf("sweep APPLY: idle gap of %0d cycles, IDLE was %0d or %0d", measured, old_idle, new_idle));
       if (resp == OKAY && core_idle == old_idle) note("APPLY answered OKAY was cut by axi_rst_n");
+      if ((core_idle == new_idle) != acted)
+        fail($sformatf("sweep APPLY at offset %0d: IDLE %0d in the core, the command %s", offset, core_idle,
+                       acted ? string'("reached the core") : string'("was cut")));
       check_errors("sweep APPLY");
       read_expect(ADDR_IDLE, 32'(new_idle), 32'hFFFF_FFFF, "sweep APPLY register");
       check_status("sweep after APPLY and axi_rst_n");
