@@ -776,13 +776,14 @@ cycles), so that the other domain's synchronizers see it.
        the error bits, the counters, the core's copies of the configuration
        and the configuration registers themselves. STATUS.LIVE_SEL is 0 after
        it. ``pix_ready``, ``stokes_valid`` and ``mir_valid`` are low while it
-       is low. A command in flight when it asserts is lost. For 3 cycles after
-       release the core ignores commands and reports CORE_READY low, until its
-       synchronizers have refilled. The bank contents are not cleared, since
-       the first frame of each state writes without reading. The AXI slave
-       and its response registers are not reset by ``rst_n``: reads are
-       answered while it is low, and writes get the responses of the AXI
-       section.
+       is low, and ``pix_ready`` rises at the third rising edge of ``clk``
+       after the release. A command in flight when it asserts is lost. For 3
+       cycles after release the core ignores commands and reports CORE_READY
+       low, until its synchronizers have refilled. The bank contents are not
+       cleared, since the first frame of each state writes without reading.
+       The AXI slave and its response registers are not reset by ``rst_n``:
+       reads are answered while it is low, and writes get the responses of
+       the AXI section.
    * - ``axi_rst_n``
      - Clears the AXI slave: the accesses in progress, their responses and
        the command path (AXI slave in reset). It changes nothing in the core
@@ -842,3 +843,8 @@ directly, the clock gates pass the clock while ``scan_en`` is high, and the
 memories are disabled while ``scan_en`` is high. There are eight chains:
 chains 0 to 6 on ``clk`` and chain 7 on ``axi_clk``. In shift mode both clock
 ports run at 40 ns, in phase, with ``scan_en`` and ``scan_mode`` high.
+
+With ``scan_mode`` high and ``scan_en`` low the block works as in functional
+use, except that each reset is released at once instead of through its
+synchronizer. After ``rst_n`` rises, ``pix_ready`` then rises at the first
+rising edge of ``clk`` instead of the third.

@@ -347,7 +347,7 @@ index 4e5426c..43ff404 100644
  
  endmodule
 diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
-index 23bdf81..f446db3 100644
+index c827dc6..675edbb 100644
 --- a/tb/tb_pda.sv
 +++ b/tb/tb_pda.sv
 @@ -37,6 +37,7 @@ module tb_pda;
@@ -985,7 +985,7 @@ index 23bdf81..f446db3 100644
        axi_wait(random_range(0, 20));
      end
    endtask
-@@ -2276,7 +2803,7 @@ module tb_pda;
+@@ -2296,7 +2823,7 @@ module tb_pda;
      join
      bready_mode = 1;
      if (resp != LOST) fail($sformatf("write cut by axi_rst_n answered %0d", resp));

@@ -2180,6 +2180,26 @@ module tb_pda;
     join
     check_clean_core("after rst_n in a mirror shift");
     check_counters("after rst_n in a mirror shift");
+
+    // With scan_mode high the release skips the synchronizer, and scan_en low keeps the block functional
+    for (int mode = 0; mode < 2; mode++) begin
+      int edges = 0;
+      note($sformatf("rst_n with scan_mode %0d and scan_en low: the edge at which pix_ready rises", mode));
+      scan_mode = mode[0];
+      reset_at_phase(1'b1, 1'b0, mode);
+      while (edges < 10) begin
+        @(posedge clk);
+        #0.1;
+        edges++;
+        if (pix_ready) break;
+      end
+      if (edges != (mode == 1 ? 1 : 3))
+        fail($sformatf("pix_ready rose at clk edge %0d after rst_n with scan_mode %0d, expected %0d", edges, mode,
+                       mode == 1 ? 1 : 3));
+      wait_core_ready();
+      scan_mode = 1'b0;
+      check_clean_core($sformatf("after rst_n with scan_mode %0d", mode));
+    end
   endtask
 
   //--------------------------------------------------------------------------
