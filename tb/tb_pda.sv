@@ -3168,6 +3168,7 @@ module tb_pda;
       for (int s = 0; s < 4; s++) begin
         note($sformatf("frame %0d of state %0d", f + 1, s));
         frame_send(s, KIND_DESIGNED, FRAME_PIXELS, 1'b1, 0, 0, 12'd0, f, 16);
+        if (f == 15 && (s == 1 || s == 2)) check_counters($sformatf("after the 16th frame of state %0d", s));
         if (f == 15 && s == 0) begin
           note("17th frame of state 0 at 4095");
           frame_send(0, KIND_CONSTANT, FRAME_PIXELS, 1'b1, 0, 0, 12'd4095);
