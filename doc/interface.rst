@@ -549,6 +549,11 @@ its own row, and back-to-back accesses of any mix of offsets get one
 response each, in order. A response stays on the port, unchanged, until
 ``s_axi_bready`` or ``s_axi_rready`` takes it.
 
+The number of cycles that the slave takes to raise a ready or a response is
+left open on purpose, and a master must wait for each handshake. For example,
+the slave holds back a write for up to four ``axi_clk`` cycles after a write
+to ``CMD`` or ``ERROR``, so that each command reaches the core alone.
+
 The response outputs are held between responses as well. While
 ``s_axi_bvalid`` is low, ``s_axi_bresp`` shows the last write response, and
 while ``s_axi_rvalid`` is low, ``s_axi_rresp`` and ``s_axi_rdata`` show the
