@@ -552,6 +552,11 @@ its own row, and back-to-back accesses of any mix of offsets get one
 response each, in order. A response stays on the port, unchanged, until
 ``s_axi_bready`` or ``s_axi_rready`` takes it.
 
+The number of cycles that the slave takes to raise a ready or a response is
+left open on purpose, and a master must wait for each handshake. For example,
+the slave holds back a write for up to four ``axi_clk`` cycles after a write
+to ``CMD`` or ``ERROR``, so that each command reaches the core alone.
+
 The response outputs are held between responses as well. While
 ``s_axi_bvalid`` is low, ``s_axi_bresp`` shows the last write response, and
 while ``s_axi_rvalid`` is low, ``s_axi_rresp`` and ``s_axi_rdata`` show the
@@ -660,10 +665,45 @@ bit outside its fields, except ``MATRIX``, whose bits 31:18 repeat bit 17. A
 write to ``CMD`` or ``ERROR`` whose field bits are all 0 gets the response of
 any other write to that register and has no effect.
 
-Register reads of core status (``STATUS``, ``ERROR``, ``FRAMES``,
-``DISCARDS``, ``MAPS``, ``TRK_RESULT``) show the core's values about four AXI
-cycles late. A read in the first cycles after either reset may show the reset
-values of these fields.
+Status timing
+~~~~~~~~~~~~~
+
+Reads of core status (``STATUS``, ``ERROR``, ``FRAMES``, ``DISCARDS``,
+``MAPS`` and ``TRK_RESULT``) show the core's values a few cycles late, because
+every status bit crosses into ``axi_clk`` through a synchronizer. A field of
+more than one bit is shown once two successive ``axi_clk`` samples of it
+agree, so a read never shows a mix of two values of the field. These fields
+are ACC_STATE, the bits of ``ERROR``, the four counts of ``FRAMES`` together,
+``DISCARDS``, ``MAPS`` and ``TRK_RESULT``.
+
+Count the ``clk`` cycle in which the core's value of a field changes as cycle
+0, and the first cycle in which ``s_axi_rvalid`` is high for a read as cycle
+n. For a field of more than one bit, a read with n up to 7 shows the earlier
+value and a read with n of 10 or more shows the new one. With n of 8 or 9 it
+shows one of the two. This freedom is on purpose. A change in a cycle that
+starts with an ``axi_clk`` edge is sampled at that edge in a zero-delay
+simulation, and one edge later in the hardware, where the crossing is timed
+from one edge to the next and repaired for hold against the lag of
+``axi_clk``. The one-bit fields of ``STATUS`` are shown one ``axi_clk`` cycle
+sooner (the earlier value up to n = 5, the new one from n = 8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Field
+     - Cycle 0
+   * - ``TRK_RESULT``
+     - The cycle in which ``mir_valid`` is high for the result, cycle 10 of
+       the tracker latency. A result that is not sent reaches the core's
+       ``TRK_RESULT`` in the same cycle.
+   * - ``FRAMES``, ``DISCARDS``
+     - For a frame that is counted or discarded, the second cycle after the
+       transfer of its last pixel.
+
+The other status fields change a few cycles after their events, in cycles
+that this page leaves open. A read in the first cycles after either reset may
+show the reset values of the status fields.
 
 Apply
 ~~~~~
@@ -742,14 +782,16 @@ cycles), so that the other domain's synchronizers see it.
      - Clears the core: the accumulation (ALIGN after release), the map in
        progress and its output stage, the tracker with both complete flags,
        the error bits, the counters, the core's copies of the configuration
-       and the configuration registers themselves. ``pix_ready``,
-       ``stokes_valid`` and ``mir_valid`` are low while it is low. A command
-       in flight when it asserts is lost. For 3 cycles after release the core
-       ignores commands and reports CORE_READY low, until its synchronizers
-       have refilled. The bank contents are not cleared, since the first
-       frame of each state writes without reading. The AXI slave and its
-       response registers are not reset by ``rst_n``: reads are answered
-       while it is low, and writes get the responses of the AXI section.
+       and the configuration registers themselves. STATUS.LIVE_SEL is 0 after
+       it. ``pix_ready``, ``stokes_valid`` and ``mir_valid`` are low while it
+       is low, and ``pix_ready`` rises at the third rising edge of ``clk``
+       after the release. A command in flight when it asserts is lost. For 3
+       cycles after release the core ignores commands and reports CORE_READY
+       low, until its synchronizers have refilled. The bank contents are not
+       cleared, since the first frame of each state writes without reading.
+       The AXI slave and its response registers are not reset by ``rst_n``:
+       reads are answered while it is low, and writes get the responses of
+       the AXI section.
    * - ``axi_rst_n``
      - Clears the AXI slave: the accesses in progress, their responses and
        the command path (AXI slave in reset). It changes nothing in the core
@@ -794,8 +836,12 @@ slave forgets the half that it accepted, so a write after the release needs
 both its address and its data. A write to a configuration register takes
 effect at the edge at which its response is raised, so one whose response
 was waiting on the port has changed the register, and one cut earlier has
-not. The first access after the release gets its own response and data, as
-the AXI4-Lite slave section gives them.
+not. A write to ``CMD`` or ``ERROR`` whose response has been raised reaches
+the core if a rising edge of ``clk`` comes between the response and the fall
+of ``axi_rst_n``, and the core then acts on it as on one whose response was
+taken. If ``axi_rst_n`` falls in the ``clk`` cycle in which the response is
+raised, the command is lost. The first access after the release gets its own
+response and data, as the AXI4-Lite slave section gives them.
 
 Scan
 ----
@@ -805,3 +851,8 @@ directly, the clock gates pass the clock while ``scan_en`` is high, and the
 memories are disabled while ``scan_en`` is high. There are eight chains:
 chains 0 to 6 on ``clk`` and chain 7 on ``axi_clk``. In shift mode both clock
 ports run at 40 ns, in phase, with ``scan_en`` and ``scan_mode`` high.
+
+With ``scan_mode`` high and ``scan_en`` low the block works as in functional
+use, except that each reset is released at once instead of through its
+synchronizer. After ``rst_n`` rises, ``pix_ready`` then rises at the first
+rising edge of ``clk`` instead of the third.

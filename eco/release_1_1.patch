@@ -3,10 +3,10 @@ Release 1.1: error responses of the AXI4-Lite slave
 make eco-src applies this patch with patch -p1 to a copy of rtl, tb, model and tests.
 
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 430e154..5cadbaf 100644
+index 101e3c7..b2eef8c 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -293,9 +293,31 @@ def tracker_text(log=None):
+@@ -308,9 +308,31 @@ def tracker_text(log=None):
      return "\n".join(lines) + "\n"
  
  
@@ -128,10 +128,10 @@ index 3b0eb38..59edfa4 100644
 +        return AxiResponse(SLVERR, WRITE_IGNORED)
 +    return AxiResponse(OKAY, WRITE_TAKES_EFFECT)
 diff --git a/model/test_pda_model.py b/model/test_pda_model.py
-index 6ba509c..f2ed137 100644
+index f547e10..4dad443 100644
 --- a/model/test_pda_model.py
 +++ b/model/test_pda_model.py
-@@ -320,11 +320,119 @@ def test_granulation_estimate(number, shift):
+@@ -329,11 +329,119 @@ def test_granulation_estimate(number, shift):
      assert abs(result.y / 16 - shift[1]) <= 0.2
  
  
@@ -251,7 +251,7 @@ index 6ba509c..f2ed137 100644
  ])
  def test_cases_are_current(name, build):
      path = os.path.join(gen_cases.CASES_DIR, name)
-@@ -378,3 +486,15 @@ def test_tracker_file_as_read():
+@@ -387,3 +495,15 @@ def test_tracker_file_as_read():
          assert max(block[:1568]) <= 4095
          word = model.result_word(model.track(block[:784], block[784:1568]))
          assert block[1568] == word and word & 0x30000 == 0x10000
@@ -347,7 +347,7 @@ index 4e5426c..43ff404 100644
  
  endmodule
 diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
-index 44c54e4..6e8f2d0 100644
+index 40ee426..e3d2584 100644
 --- a/tb/tb_pda.sv
 +++ b/tb/tb_pda.sv
 @@ -37,6 +37,7 @@ module tb_pda;
@@ -384,7 +384,7 @@ index 44c54e4..6e8f2d0 100644
    //--------------------------------------------------------------------------
    // Clocks
    //--------------------------------------------------------------------------
-@@ -1017,6 +1037,69 @@ module tb_pda;
+@@ -1021,6 +1041,69 @@ module tb_pda;
      end
    endfunction
  
@@ -454,7 +454,7 @@ index 44c54e4..6e8f2d0 100644
    always @(posedge axi_clk) begin
      if (!axi_rst_n) begin
        s_axi_awvalid <= 1'b0;
-@@ -1027,6 +1110,38 @@ module tb_pda;
+@@ -1031,6 +1114,38 @@ module tb_pda;
          master_state = 0;
          master_pending = 1'b0;
        end
@@ -493,7 +493,7 @@ index 44c54e4..6e8f2d0 100644
      end else begin
        case (master_state)
          0: if (master_pending) begin
-@@ -1135,6 +1250,9 @@ module tb_pda;
+@@ -1139,6 +1254,9 @@ module tb_pda;
        b_waiting = 1'b0;
        r_waiting = 1'b0;
      end else if (checking) begin
@@ -503,7 +503,7 @@ index 44c54e4..6e8f2d0 100644
        if (b_waiting && (!s_axi_bvalid || s_axi_bresp !== b_held))
          fail("write response changed before it was taken");
        if (r_waiting && (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} !== r_held))
-@@ -1218,6 +1336,15 @@ module tb_pda;
+@@ -1222,6 +1340,15 @@ module tb_pda;
        fail($sformatf("%s: %02h reads %08h, expected %08h (mask %08h)", what, address, data, expected, mask));
    endtask
  
@@ -516,10 +516,10 @@ index 44c54e4..6e8f2d0 100644
 +                     resp));
 +  endtask
 +
-   task automatic axi_wait(int count);
-     repeat (count) @(posedge axi_clk);
-   endtask
-@@ -1575,14 +1702,23 @@ module tb_pda;
+   // Read so that s_axi_rvalid is first high in the target cycle, or in the next where the axi_clk
+   // edges fall so, and give the cycle in which it was. The read leaves eight cycles before.
+   task automatic read_in_cycle(logic [7:0] address, longint target, output logic [31:0] data,
+@@ -1608,14 +1735,23 @@ module tb_pda;
    //--------------------------------------------------------------------------
  
    task automatic load_vectors();
@@ -545,7 +545,7 @@ index 44c54e4..6e8f2d0 100644
      for (int c = 0; c < demod_cases; c++) begin
        logic signed [17:0] row [4];
        int unsigned sums [4];
-@@ -1620,6 +1756,7 @@ module tb_pda;
+@@ -1653,6 +1789,7 @@ module tb_pda;
      case (test_name)
        "workload": run_workload();
        "axi": run_axi();
@@ -553,7 +553,7 @@ index 44c54e4..6e8f2d0 100644
        "reset_core": run_reset_core();
        "reset_axi": run_reset_axi();
        "reset_both": run_reset_both();
-@@ -1821,7 +1958,7 @@ module tb_pda;
+@@ -1876,7 +2013,7 @@ module tb_pda;
      read_expect(ADDR_ERROR, 32'd0, 32'hFFFF_FFFF, "ERROR reset value");
      read_expect(ADDR_TRK_RESULT, 32'd0, 32'hFFFF_FFFF, "TRK_RESULT reset value");
      read_expect(ADDR_CMD, 32'd0, 32'hFFFF_FFFF, "CMD reads 0");
@@ -562,7 +562,7 @@ index 44c54e4..6e8f2d0 100644
  
      note("back-to-back reads and writes with ready held high");
      responses_before = b_count;
-@@ -1902,13 +2039,13 @@ module tb_pda;
+@@ -1957,13 +2094,13 @@ module tb_pda;
      note("read-only and unmapped writes");
      foreach (read_only[i]) begin
        read_value(8'(read_only[i]), value);
@@ -579,7 +579,7 @@ index 44c54e4..6e8f2d0 100644
      end
      check_configuration("after read-only writes");
  
-@@ -1983,6 +2120,393 @@ module tb_pda;
+@@ -2047,6 +2184,393 @@ module tb_pda;
      check_counters("at the end");
    endtask
  
@@ -973,7 +973,7 @@ index 44c54e4..6e8f2d0 100644
    //--------------------------------------------------------------------------
    // Traffic used by the reset runs
    //--------------------------------------------------------------------------
-@@ -2000,7 +2524,10 @@ module tb_pda;
+@@ -2064,7 +2588,10 @@ module tb_pda;
      logic [31:0] value;
      int resp;
      while (!traffic_stop) begin
@@ -985,7 +985,7 @@ index 44c54e4..6e8f2d0 100644
        axi_wait(random_range(0, 20));
      end
    endtask
-@@ -2243,7 +2770,7 @@ module tb_pda;
+@@ -2327,7 +2854,7 @@ module tb_pda;
      join
      bready_mode = 1;
      if (resp != LOST) fail($sformatf("write cut by axi_rst_n answered %0d", resp));

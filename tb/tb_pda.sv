@@ -306,6 +306,7 @@ module tb_pda;
   int unsigned frame_sum [BINS];
   int unsigned bank_sum [4][BINS];
   int frames_completed = 0;
+  longint frame_end_cycle = -1;
 
   // expected map
   int expected_map [MAP_WORDS];
@@ -345,6 +346,7 @@ module tb_pda;
   function automatic void close_frame();
     frame_open = 1'b0;
     frames_completed++;
+    frame_end_cycle = cycle;
     if (acc_state == ACCUM && !frame_discard) begin
       if (acc_kept == 0) acc_n = frame_sof_n;
       if (acc_frames[frame_state] == 0)
@@ -417,7 +419,6 @@ module tb_pda;
   bit reference_known [2];
   bit complete [2];
   int live;
-  bit live_select_known;
   bit live_select_offset;
   bit swap_pending;
   logic [31:0] patch_in_use;
@@ -431,6 +432,7 @@ module tb_pda;
   bit region_early;
   logic [31:0] expected_result;
   int expected_result_mode;
+  longint result_cycle = -1;
   int results_sent = 0;
   int results_checked = 0;
   int swaps_done = 0;
@@ -474,6 +476,7 @@ module tb_pda;
     bit sent = whole && complete[live];
     bit known = reference_known[live] && reference_known[spare] && !region_early;
     word = track_word(reference[live], reference[spare], patch_size);
+    result_cycle = cycle + TRACKER_LATENCY;
     if (sent) begin
       mirror_expect_t entry;
       entry.pixel_cycle = cycle;
@@ -568,7 +571,8 @@ module tb_pda;
     complete[1] = 1'b0;
     reference_known[0] = 1'b0;
     reference_known[1] = 1'b0;
-    live_select_known = 1'b0;
+    // LIVE_SEL is 0 after rst_n, whichever reference the bench calls live
+    live_select_offset = live[0];
     swap_pending = 1'b0;
     patch_in_use = 32'h0002_0002;
     camera_frame_open = 1'b0;
@@ -1218,6 +1222,39 @@ module tb_pda;
       fail($sformatf("%s: %02h reads %08h, expected %08h (mask %08h)", what, address, data, expected, mask));
   endtask
 
+  // Read so that s_axi_rvalid is first high in the target cycle, or in the next where the axi_clk
+  // edges fall so, and give the cycle in which it was. The read leaves eight cycles before.
+  task automatic read_in_cycle(logic [7:0] address, longint target, output logic [31:0] data,
+                               output longint first);
+    int resp;
+    @(posedge axi_clk);
+    while (cycle < target - 10) @(posedge axi_clk);
+    #1;
+    reg_read(address, data, resp);
+    first = cycle - 2;
+    if (resp != OKAY) fail($sformatf("timed read of %02h gave response %0d", address, resp));
+    if (first > target + 1)
+      fail($sformatf("timed read of %02h answered in cycle %0d, meant for %0d", address, first, target));
+  endtask
+
+  // Judge a status read answered distance cycles after the core's value changed from previous to
+  // current: up to 7 it shows previous, from 10 current, in between either, and never a mix.
+  function automatic void status_window(string name, longint distance, logic [31:0] timed, logic [31:0] previous,
+                                        logic [31:0] current);
+    note($sformatf("%s read %0d cycles after its change: %08h, from %08h to %08h", name, distance, timed, previous,
+                   current));
+    if (previous === current) fail($sformatf("%s did not change, so its timed read shows nothing", name));
+    if (distance <= 7 && timed !== previous)
+      fail($sformatf("%s read %0d cycles after its change shows %08h, expected the earlier %08h", name, distance,
+                     timed, previous));
+    else if (distance >= 10 && timed !== current)
+      fail($sformatf("%s read %0d cycles after its change shows %08h, expected the new %08h", name, distance, timed,
+                     current));
+    else if (timed !== previous && timed !== current)
+      fail($sformatf("%s read %0d cycles after its change shows %08h, neither %08h nor %08h", name, distance, timed,
+                     previous, current));
+  endfunction
+
   task automatic axi_wait(int count);
     repeat (count) @(posedge axi_clk);
   endtask
@@ -1292,12 +1329,8 @@ module tb_pda;
     if (status[1] !== busy) fail($sformatf("%s: APPLY_BUSY %0b, expected %0b", where, status[1], busy));
     if (int'(status[3:2]) != acc_state)
       fail($sformatf("%s: ACC_STATE %0d, expected %0d", where, status[3:2], acc_state));
-    if (!live_select_known) begin
-      live_select_known = 1'b1;
-      live_select_offset = status[4] ^ live[0];
-    end else if (status[4] !== (live[0] ^ live_select_offset)) begin
+    if (status[4] !== (live[0] ^ live_select_offset))
       fail($sformatf("%s: LIVE_SEL %0b, expected %0b", where, status[4], live[0] ^ live_select_offset));
-    end
     if (status[5] !== complete[live]) fail($sformatf("%s: LIVE_COMPLETE %0b, expected %0b", where, status[5], complete[live]));
     if (status[6] !== complete[1 - live]) fail($sformatf("%s: SPARE_COMPLETE %0b, expected %0b", where, status[6], complete[1 - live]));
     if (status[7] !== swap_pending) fail($sformatf("%s: SWAP_PENDING %0b, expected %0b", where, status[7], swap_pending));
@@ -1710,6 +1743,27 @@ module tb_pda;
     camera_hold = 1'b0;
   endtask
 
+  // Read DISCARDS just before the count of the frame in progress shows, then after. The frame runs
+  // without a pause, so its last pixel is transferred a fixed number of cycles after the marker.
+  task automatic discard_timing();
+    logic [31:0] previous;
+    logic [31:0] timed;
+    logic [31:0] current;
+    longint first;
+    longint marker;
+    while (source_position < source_end - 50000) @(negedge clk);
+    pause_tracker();
+    read_value(ADDR_DISCARDS, previous);
+    while (source_position < source_end - 32) @(negedge clk);
+    marker = cycle;
+    read_in_cycle(ADDR_DISCARDS, marker + 40, timed, first);
+    frame_wait();
+    settle();
+    read_value(ADDR_DISCARDS, current);
+    status_window("DISCARDS", first - (frame_end_cycle + 2), timed, previous, current);
+    camera_hold = 1'b0;
+  endtask
+
   task automatic run_workload();
     bit detector_done = 1'b0;
     int pairs = 0;
@@ -1738,8 +1792,9 @@ module tb_pda;
             if (f == 1 && s == 3) frame_chain(0, 1);
             frame_wait();
             if (f == 1 && s == 0) begin
-              note("third frame of state 0 at 4095, discarded");
-              frame_send(0, KIND_CONSTANT, FRAME_PIXELS, 1'b1, 0, 0, 12'd4095);
+              note("third frame of state 0 at 4095, discarded, DISCARDS read as it counts the frame");
+              frame_start(0, KIND_CONSTANT, FRAME_PIXELS, 1'b1, 0, 0, 12'd4095);
+              discard_timing();
             end
           end
         check_case_bins();
@@ -1939,6 +1994,15 @@ module tb_pda;
     write_ok(ADDR_ERROR, ERR_STRAY | ERR_SWAP_REFUSED);
     check_errors("after clearing the rest", 1'b0);
     read_expect(ADDR_ERROR, 32'd0, 32'hFFFF_FFFF, "ERROR cleared again");
+
+    note("SWAP and START refused with APPLY while APPLY_BUSY, the core in ALIGN");
+    write_ok(ADDR_IDLE, 32'd20000);
+    frame_send(0, KIND_RANDOM, 1, 1'b0);
+    write_ok(ADDR_CMD, CMD_APPLY);
+    write_expect(ADDR_CMD, CMD_APPLY | CMD_SWAP | CMD_START, SLVERR, "APPLY, SWAP and START while APPLY_BUSY");
+    wait_apply_done();
+    check_status("after a refused SWAP and START");
+    check_errors("after a refused SWAP and START");
 
     note("a write right after APPLY");
     write_ok(ADDR_IDLE, 32'd300);
@@ -2147,6 +2211,26 @@ module tb_pda;
     join
     check_clean_core("after rst_n in a mirror shift");
     check_counters("after rst_n in a mirror shift");
+
+    // With scan_mode high the release skips the synchronizer, and scan_en low keeps the block functional
+    for (int mode = 0; mode < 2; mode++) begin
+      int edges = 0;
+      note($sformatf("rst_n with scan_mode %0d and scan_en low: the edge at which pix_ready rises", mode));
+      scan_mode = mode[0];
+      reset_at_phase(1'b1, 1'b0, mode);
+      while (edges < 10) begin
+        @(posedge clk);
+        #0.1;
+        edges++;
+        if (pix_ready) break;
+      end
+      if (edges != (mode == 1 ? 1 : 3))
+        fail($sformatf("pix_ready rose at clk edge %0d after rst_n with scan_mode %0d, expected %0d", edges, mode,
+                       mode == 1 ? 1 : 3));
+      wait_core_ready();
+      scan_mode = 1'b0;
+      check_clean_core($sformatf("after rst_n with scan_mode %0d", mode));
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -2407,6 +2491,11 @@ module tb_pda;
   //--------------------------------------------------------------------------
 
   int sweep_span = 36;
+  realtime clk_rose_at = 0;
+  realtime bvalid_rose_at = 0;
+
+  always @(posedge clk) clk_rose_at = $realtime;
+  always @(posedge s_axi_bvalid) bvalid_rose_at = $realtime;
 
   task automatic sweep_command(int bits, bit core, int offset);
     int resp;
@@ -2414,6 +2503,8 @@ module tb_pda;
     int measured;
     int old_idle;
     int new_idle;
+    realtime began;
+    bit acted;
 
     // preconditions
     if (bits == CMD_START) begin
@@ -2438,14 +2529,18 @@ module tb_pda;
     end
 
     // command with a reset placed offset cycles after the write starts
+    began = $realtime;
     fork
       reg_write(ADDR_CMD, 32'(bits), resp);
       begin
         clk_wait(offset);
         #(axi_lag_ns + 0.5);
+        // A command whose response is cut reaches the core when a clk edge came between the two
+        acted = bvalid_rose_at > began && clk_rose_at > bvalid_rose_at;
         reset_pulse(core, !core, MIN_RESET);
       end
     join
+    if (resp == OKAY) acted = 1'b1;
     wait_core_ready();
     settle();
 
@@ -2467,6 +2562,9 @@ module tb_pda;
     if (bits == CMD_START) begin
       if (value[3:2] != 2'(ALIGN) && value[3:2] != 2'(ACCUM)) fail("sweep START: bad ACC_STATE");
       if (resp == OKAY && value[3:2] == 2'(ALIGN)) note("START answered OKAY was cut by axi_rst_n");
+      if ((value[3:2] == 2'(ACCUM)) != acted)
+        fail($sformatf("sweep START at offset %0d: ACC_STATE %0d, the command %s", offset, value[3:2],
+                       acted ? string'("reached the core") : string'("was cut")));
       acc_state = int'(value[3:2]);
       check_status("sweep after START and axi_rst_n");
       command(CMD_START);
@@ -2474,6 +2572,9 @@ module tb_pda;
       check_status("sweep after a second START");
     end else if (bits == CMD_SWAP) begin
       if (resp == OKAY && !value[7]) note("SWAP answered OKAY was cut by axi_rst_n");
+      if (value[7] != acted)
+        fail($sformatf("sweep SWAP at offset %0d: SWAP_PENDING %0b, the command %s", offset, value[7],
+                       acted ? string'("reached the core") : string'("was cut")));
       swap_pending = value[7];
       check_status("sweep after SWAP and axi_rst_n");
       camera_random(0, 64);
@@ -2491,6 +2592,9 @@ module tb_pda;
       else if (measured >= old_idle && measured <= old_idle + 60) core_idle = old_idle;
       else fail($sformatf("sweep APPLY: idle gap of %0d cycles, IDLE was %0d or %0d", measured, old_idle, new_idle));
       if (resp == OKAY && core_idle == old_idle) note("APPLY answered OKAY was cut by axi_rst_n");
+      if ((core_idle == new_idle) != acted)
+        fail($sformatf("sweep APPLY at offset %0d: IDLE %0d in the core, the command %s", offset, core_idle,
+                       acted ? string'("reached the core") : string'("was cut")));
       check_errors("sweep APPLY");
       read_expect(ADDR_IDLE, 32'(new_idle), 32'hFFFF_FFFF, "sweep APPLY register");
       check_status("sweep after APPLY and axi_rst_n");
@@ -2550,6 +2654,99 @@ module tb_pda;
   //--------------------------------------------------------------------------
   // tracker: references, swaps, patch moves, cases
   //--------------------------------------------------------------------------
+
+  // Read TRK_RESULT once a frame at a chosen distance from the cycle of the frame's result. Whole and
+  // short-row frames alternate, so that SENT changes with every result, and the frames start in both
+  // phases of axi_clk.
+  task automatic result_timing(int frames, int nearest);
+    logic [31:0] previous;
+    logic [31:0] timed;
+    logic [31:0] current;
+    longint first;
+    longint due;
+    read_value(ADDR_TRK_RESULT, previous);
+    for (int i = 0; i < frames; i++) begin
+      longint seen = result_cycle;
+      bit whole = i % 2 == 0;
+      region_random();
+      camera_build(camera_frame_width, camera_frame_height, patch_column, patch_row, 1'b1, whole ? -1 : 12,
+                   camera_frame_width - 8);
+      fork
+        begin
+          @(posedge axi_clk);
+          clk_wait(i % 2);
+          #1;
+          camera_play(-1, 0, 80);
+        end
+        begin
+          wait (result_cycle != seen);
+          due = result_cycle;
+          read_in_cycle(ADDR_TRK_RESULT, due + nearest + i, timed, first);
+        end
+      join
+      settle();
+      read_value(ADDR_TRK_RESULT, current);
+      status_window("TRK_RESULT", first - due, timed, previous, current);
+      previous = current;
+    end
+    check_errors("short-row frames");
+  endtask
+
+  int swaps_at_end;
+  int swaps_pending;
+
+  // Offer a SWAP that crosses into the core near the end of a region: its write leaves axi_offset
+  // cycles after an axi_clk edge, and the camera frame starts clk_offset cycles after that edge.
+  // The swap acts exactly once, at this region's end or at the next.
+  task automatic swap_at_region_end(int axi_offset, int clk_offset);
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    int resp;
+    int live_before = live;
+    bit changed;
+    status_read(status_before);
+    region_random();
+    camera_build(camera_frame_width, camera_frame_height, patch_column, patch_row, 1'b1);
+    fork
+      begin
+        @(posedge axi_clk);
+        clk_wait(clk_offset);
+        #1;
+        camera_play(-1, 0, 100);
+      end
+      begin
+        @(posedge axi_clk);
+        axi_wait(axi_offset);
+        #1;
+        reg_write(ADDR_CMD, CMD_SWAP, resp);
+      end
+    join
+    if (resp != OKAY) fail($sformatf("SWAP near a region's end gave response %0d", resp));
+    settle();
+    status_read(status_after);
+    changed = status_after[4] !== status_before[4];
+    note($sformatf("SWAP %0d axi_clk and %0d clk cycles in: %s", axi_offset, clk_offset,
+                   changed ? string'("swapped at this region's end") : string'("pending")));
+    if (changed) swaps_at_end++;
+    else swaps_pending++;
+    if (changed == status_after[7])
+      fail($sformatf("SWAP near a region's end: LIVE_SEL %s and SWAP_PENDING %0b",
+                     changed ? string'("changed") : string'("kept"), status_after[7]));
+
+    // Follow the block where the response and the region's end came too close for the bench to order
+    if (changed && live == live_before) begin
+      live = 1 - live;
+      swaps_done++;
+      swap_pending = 1'b0;
+    end else if (!changed && live != live_before) begin
+      live = live_before;
+      swaps_done--;
+      swap_pending = 1'b1;
+    end
+    camera_random(0, 100);
+    settle();
+    check_status($sformatf("region after a SWAP %0d axi_clk and %0d clk cycles in", axi_offset, clk_offset));
+  endtask
 
   task automatic run_tracker();
     logic [31:0] value;
@@ -2682,6 +2879,19 @@ module tb_pda;
     note("patch at (2, 2) again");
     patch_set(2, 2, 28, 28);
     for (int c = 0; c < tracker_cases; c += 3) tracker_case(c, 20);
+
+    note("TRK_RESULT read around the cycle of each result");
+    result_timing(12, 2);
+
+    // The write leaving 387 axi_clk cycles in meets the region's end, as the crossing and the camera
+    // pipeline fall, so the steps around it see both outcomes.
+    note("SWAP offered around the end of a region");
+    swaps_at_end = 0;
+    swaps_pending = 0;
+    for (int step = 0; step < 10; step++) swap_at_region_end(385 + step / 2, step % 2);
+    if (swaps_at_end == 0 || swaps_pending == 0)
+      fail($sformatf("SWAP steps around the region's end: %0d swapped there, %0d left pending", swaps_at_end,
+                     swaps_pending));
     check_errors("at the end");
     check_status("at the end");
   endtask
@@ -3005,6 +3215,7 @@ module tb_pda;
       for (int s = 0; s < 4; s++) begin
         note($sformatf("frame %0d of state %0d", f + 1, s));
         frame_send(s, KIND_DESIGNED, FRAME_PIXELS, 1'b1, 0, 0, 12'd0, f, 16);
+        if (f == 15 && (s == 1 || s == 2)) check_counters($sformatf("after the 16th frame of state %0d", s));
         if (f == 15 && s == 0) begin
           note("17th frame of state 0 at 4095");
           frame_send(0, KIND_CONSTANT, FRAME_PIXELS, 1'b1, 0, 0, 12'd4095);
