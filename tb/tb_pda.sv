@@ -1741,6 +1741,8 @@ module tb_pda;
     settle();
     read_value(ADDR_DISCARDS, current);
     status_window("DISCARDS", first - (frame_end_cycle + 2), timed, previous, current);
+    if (first - (frame_end_cycle + 2) > 7)
+      fail("the timed DISCARDS read came after the cycles that must show the earlier value");
     camera_hold = 1'b0;
   endtask
 
