@@ -289,3 +289,106 @@ limit.
      - ``make check-footprint``, which ``make grade-signoff`` runs, and
        ``make check-footprint-fails``, in which a LEF with one pin moved and
        one with a VDD strap moved must each fail
+
+Specification gaps shown by mutant survivors
+--------------------------------------------
+
+Release 1.2.1 answered the survivors of the sign-off's mutant draws with
+seeds 1 to 3 on release 1.0's RTL and on release 1.1's patched copy
+(runs/017-testbench-draws.rst). Where a survivor changed only what the
+specification left unstated, the specification now states what the ports
+show, as the released RTL does it, and a test checks it. Three of the rows
+close points that release 1.1's draws had left open. The RTL did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 35 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A range check that read a bit outside its field (a write of 0x21 to
+       ``NFRAMES`` refused) would pass, since the specification did not say
+       whether such bits count.
+     - minor
+     - A write takes only the bits of its register's fields, in the range
+       check and in the value stored (Register map).
+     - ``+test=axi``: accepted and refused writes with bits set outside the
+       fields of every writable register
+   * - M2
+     - ``s_axi_rdata``, ``s_axi_rresp`` and ``s_axi_bresp`` were not
+       specified while their valid is low, nor after ``axi_rst_n``, so a
+       slave that changed them there would pass.
+     - minor
+     - The response outputs hold the last response between responses and
+       are cleared by ``axi_rst_n`` at once (AXI4-Lite slave, AXI slave in
+       reset).
+     - The bench's AXI monitor in every run, and a check 0.5 ns after each
+       fall of ``axi_rst_n``
+   * - M3
+     - What ``axi_rst_n`` does to an access in progress, a response waiting
+       on the port and a half-accepted write was not specified.
+     - minor
+     - Each is dropped and never answered after the release. A
+       configuration write takes effect at the edge that raises its
+       response (AXI slave in reset).
+     - ``+test=reset_axi``: a held response, a cut write and a cut read,
+       each followed by a fresh access
+   * - M4
+     - A ``CMD`` write whose response has just been raised when
+       ``axi_rst_n`` falls could reach the core or not; a command level kept
+       through the reset survived (seed 2).
+     - minor
+     - The command reaches the core if a ``clk`` edge comes between the
+       response and the reset, and is lost otherwise (AXI slave in reset).
+     - ``+test=reset_sweep``: each command's outcome at every offset of the
+       reset
+   * - M5
+     - STATUS.LIVE_SEL after ``rst_n`` was not specified, and the bench
+       learned its sense at the first read, so a live selection kept through
+       the reset survived (seed 1).
+     - minor
+     - LIVE_SEL is 0 after ``rst_n`` (Resets).
+     - ``+test=tracker`` and ``+test=reset_core``
+   * - M6
+     - The cycle at which ``pix_ready`` rises after ``rst_n`` was not
+       specified, nor the block's function with ``scan_mode`` high and
+       ``scan_en`` low, so a reset synchronizer without its scan bypass
+       survived (seed 2).
+     - minor
+     - ``pix_ready`` rises at the third ``clk`` edge after the release, and
+       at the first with ``scan_mode`` high and ``scan_en`` low (Resets,
+       Scan).
+     - ``+test=reset_core``, with the release in both modes
+   * - M7
+     - "About four AXI cycles late" gave the status reads no figure to
+       check, so a status field shown one cycle early, or SENT changing
+       ahead of the rest of ``TRK_RESULT``, survived (seeds 1 and 3).
+     - minor
+     - A window for each multi-bit status field: the earlier value up to 7
+       cycles after the core's change, the new one from 10, never a mix.
+       The two cycles between are free on purpose, with the reason stated
+       (Status timing).
+     - ``+test=tracker``: timed reads of ``TRK_RESULT`` 2 to 13 cycles after
+       each result; ``+test=workload``: a timed read of ``DISCARDS``
+   * - M8
+     - The list's one map ran with ``stokes_ready`` high throughout, so the
+       output stage's spare entry was never used, and a stage that dropped
+       its word survived (seed 1). A pause would have changed the
+       demodulation time, which the specification did not bound.
+     - minor
+     - With two lanes, a pause of up to 8 cycles in mid-map keeps the map
+       at 32,767 cycles (Stokes stream).
+     - ``+test=workload``: an 8-cycle pause at word 8,192, with every word
+       and the map's cycle count checked
+   * - M9
+     - A slave that answers a write one ``axi_clk`` cycle sooner after a
+       command survived (seed 2); the specification did not say whether
+       the handshake's latency is fixed.
+     - minor
+     - Stated as free on purpose: a master must wait for each handshake
+       (AXI4-Lite slave).
+     - None: the mutant stays listed with that reason

@@ -589,3 +589,33 @@ At 10.0 ns release 1.0's layout would also miss the tracker's subpixel stage
 are closed by synthesis for 10.0 ns and by repair, with no further offset.
 Every other class has at least 0.5 ns at 10.0 ns, the memories' inputs
 5.25 ns (banks) and 1.39 ns (references).
+
+Release 1.2.1: testbench against other mutant draws
+---------------------------------------------------
+
+The sign-off draws its mutants from a seed, and a testbench tuned to the
+default draw can miss what other draws show. Release 1.2.1 strengthens the
+testbench, its cases and, where a survivor shows a gap, the specification.
+The RTL, the flow, the three final layouts and the hand-off views stay those
+of release 1.2. The testbench, the release 1.1 patch and the cases are the
+project's own again, and only the limits files stay locked. The patch
+changes only in its testbench, model and case hunks, and every RTL file of
+the patched copy stays byte-equal to release 1.1's.
+
+Draws with seeds 1 to 3, on release 1.0's RTL and on the patched copy,
+develop the tests. Each survivor is answered by a test from the
+specification (a run, or a check of a port value that the specification
+fixes), never by a check of an internal signal. A survivor that changes only
+what the specification leaves free either shows a gap, which the
+specification closes as the released RTL behaves, or a freedom stated on
+purpose, and then it stays listed with that reason. Once these tests are
+final, seeds 4 to 6 are drawn once on both RTLs and their figures are kept
+as they came, as held-out figures, before any of their survivors is
+answered.
+
+The sign-off list carries one map, at N = 2, because each frame takes about
+a million cycles. Its case 40 takes bank sums with bits 19 and 20 set, so
+that the lanes' carry-save arrays see carries up to the columns that sums of
+two frames can reach (``scripts/lane_faults.py`` counts the faults that a map
+misses). A case that needs a second map or 16 frames of a state is tested by
+``make bench-long`` or ``make bench-full``.
