@@ -116,6 +116,20 @@ last pixel at the input pins to the shift at the output pins. That is
 mirror controller assumes this delay, so it must be set for the grade that
 the chip carries.
 
+Release 1.2.1: the testbench
+----------------------------
+
+Release 1.2.1 changes no view and no layout: the GDS, LEF, Liberty,
+netlists, parasitics and constraints of releases 1.0, 1.1 and 1.2 are those
+of release 1.2, from the same final DEFs. It strengthens the testbench
+against other draws of the sign-off's mutants and states more of what the
+ports show, as the released RTL does it (PDA interface): the bits outside a
+register's fields, the AXI response outputs between responses and in
+``axi_rst_n``, a command cut by ``axi_rst_n``, the timing of status reads,
+LIVE_SEL and ``pix_ready`` after ``rst_n``, the function with ``scan_mode``
+high and ``scan_en`` low, and a pause of ``stokes_ready`` within a map. Check
+your own AXI master and status polling against those sections.
+
 Views
 -----
 
