@@ -3,10 +3,9 @@ Release 1.1: error responses of the AXI4-Lite slave
 make eco-src applies this patch with patch -p1 to a copy of rtl, tb, model and tests.
 
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 101e3c7..b2eef8c 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -308,9 +308,31 @@ def tracker_text(log=None):
+@@ -308,9 +308,31 @@
      return "\n".join(lines) + "\n"
  
  
@@ -40,10 +39,9 @@ index 101e3c7..b2eef8c 100644
          print("writing %s" % os.path.relpath(path))
          text = build(print)
 diff --git a/model/pda_model.py b/model/pda_model.py
-index 3b0eb38..59edfa4 100644
 --- a/model/pda_model.py
 +++ b/model/pda_model.py
-@@ -252,3 +252,83 @@ def result_word(result, valid=True, sent=False):
+@@ -252,3 +252,83 @@
      for bit, flag in enumerate(flags):
          word |= int(bool(flag)) << (16 + bit)
      return word
@@ -128,10 +126,9 @@ index 3b0eb38..59edfa4 100644
 +        return AxiResponse(SLVERR, WRITE_IGNORED)
 +    return AxiResponse(OKAY, WRITE_TAKES_EFFECT)
 diff --git a/model/test_pda_model.py b/model/test_pda_model.py
-index f547e10..4dad443 100644
 --- a/model/test_pda_model.py
 +++ b/model/test_pda_model.py
-@@ -329,11 +329,119 @@ def test_granulation_estimate(number, shift):
+@@ -329,11 +329,119 @@
      assert abs(result.y / 16 - shift[1]) <= 0.2
  
  
@@ -251,7 +248,7 @@ index f547e10..4dad443 100644
  ])
  def test_cases_are_current(name, build):
      path = os.path.join(gen_cases.CASES_DIR, name)
-@@ -387,3 +495,15 @@ def test_tracker_file_as_read():
+@@ -387,3 +495,15 @@
          assert max(block[:1568]) <= 4095
          word = model.result_word(model.track(block[:784], block[784:1568]))
          assert block[1568] == word and word & 0x30000 == 0x10000
@@ -347,10 +344,9 @@ index 4e5426c..43ff404 100644
  
  endmodule
 diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
-index 89fbf86..1cea3f0 100644
 --- a/tb/tb_pda.sv
 +++ b/tb/tb_pda.sv
-@@ -37,6 +37,7 @@ module tb_pda;
+@@ -37,6 +37,7 @@
    localparam int OKAY = 0;
    localparam int SLVERR = 2;
    localparam int LOST = -1;
@@ -358,7 +354,7 @@ index 89fbf86..1cea3f0 100644
  
    localparam int ALIGN = 0;
    localparam int ACCUM = 1;
-@@ -114,6 +115,25 @@ module tb_pda;
+@@ -114,6 +115,25 @@
    int demod_cases = 0;
    int tracker_cases = 0;
  
@@ -384,7 +380,7 @@ index 89fbf86..1cea3f0 100644
    //--------------------------------------------------------------------------
    // Clocks
    //--------------------------------------------------------------------------
-@@ -1021,6 +1041,69 @@ module tb_pda;
+@@ -1021,6 +1041,69 @@
      end
    endfunction
  
@@ -454,7 +450,7 @@ index 89fbf86..1cea3f0 100644
    always @(posedge axi_clk) begin
      if (!axi_rst_n) begin
        s_axi_awvalid <= 1'b0;
-@@ -1031,6 +1114,38 @@ module tb_pda;
+@@ -1031,6 +1114,38 @@
          master_state = 0;
          master_pending = 1'b0;
        end
@@ -493,7 +489,7 @@ index 89fbf86..1cea3f0 100644
      end else begin
        case (master_state)
          0: if (master_pending) begin
-@@ -1139,6 +1254,9 @@ module tb_pda;
+@@ -1146,6 +1261,9 @@
        b_waiting = 1'b0;
        r_waiting = 1'b0;
      end else if (checking) begin
@@ -503,7 +499,7 @@ index 89fbf86..1cea3f0 100644
        if (b_waiting && (!s_axi_bvalid || s_axi_bresp !== b_held))
          fail("write response changed before it was taken");
        if (r_waiting && (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} !== r_held))
-@@ -1222,6 +1340,15 @@ module tb_pda;
+@@ -1229,6 +1347,15 @@
        fail($sformatf("%s: %02h reads %08h, expected %08h (mask %08h)", what, address, data, expected, mask));
    endtask
  
@@ -519,7 +515,7 @@ index 89fbf86..1cea3f0 100644
    // Read so that s_axi_rvalid is first high in the target cycle, or in the next where the axi_clk
    // edges fall so, and give the cycle in which it was. The read leaves eight cycles before.
    task automatic read_in_cycle(logic [7:0] address, longint target, output logic [31:0] data,
-@@ -1608,14 +1735,23 @@ module tb_pda;
+@@ -1615,14 +1742,23 @@
    //--------------------------------------------------------------------------
  
    task automatic load_vectors();
@@ -545,7 +541,7 @@ index 89fbf86..1cea3f0 100644
      for (int c = 0; c < demod_cases; c++) begin
        logic signed [17:0] row [4];
        int unsigned sums [4];
-@@ -1653,6 +1789,7 @@ module tb_pda;
+@@ -1660,6 +1796,7 @@
      case (test_name)
        "workload": run_workload();
        "axi": run_axi();
@@ -553,7 +549,7 @@ index 89fbf86..1cea3f0 100644
        "reset_core": run_reset_core();
        "reset_axi": run_reset_axi();
        "reset_both": run_reset_both();
-@@ -1878,7 +2015,7 @@ module tb_pda;
+@@ -1885,7 +2022,7 @@
      read_expect(ADDR_ERROR, 32'd0, 32'hFFFF_FFFF, "ERROR reset value");
      read_expect(ADDR_TRK_RESULT, 32'd0, 32'hFFFF_FFFF, "TRK_RESULT reset value");
      read_expect(ADDR_CMD, 32'd0, 32'hFFFF_FFFF, "CMD reads 0");
@@ -562,7 +558,7 @@ index 89fbf86..1cea3f0 100644
  
      note("back-to-back reads and writes with ready held high");
      responses_before = b_count;
-@@ -1959,13 +2096,13 @@ module tb_pda;
+@@ -1966,13 +2103,13 @@
      note("read-only and unmapped writes");
      foreach (read_only[i]) begin
        read_value(8'(read_only[i]), value);
@@ -579,11 +575,10 @@ index 89fbf86..1cea3f0 100644
      end
      check_configuration("after read-only writes");
  
-@@ -2049,6 +2186,393 @@ module tb_pda;
-     check_counters("at the end");
+@@ -2057,6 +2194,393 @@
    endtask
  
-+  //--------------------------------------------------------------------------
+   //--------------------------------------------------------------------------
 +  // axi_errors: the response map, streamed and held responses, each reset
 +  //--------------------------------------------------------------------------
 +
@@ -970,10 +965,11 @@ index 89fbf86..1cea3f0 100644
 +    check_counters("after the core reset pass");
 +  endtask
 +
-   //--------------------------------------------------------------------------
++  //--------------------------------------------------------------------------
    // Traffic used by the reset runs
    //--------------------------------------------------------------------------
-@@ -2066,7 +2590,10 @@ module tb_pda;
+ 
+@@ -2073,7 +2597,10 @@
      logic [31:0] value;
      int resp;
      while (!traffic_stop) begin
@@ -985,7 +981,7 @@ index 89fbf86..1cea3f0 100644
        axi_wait(random_range(0, 20));
      end
    endtask
-@@ -2329,7 +2856,7 @@ module tb_pda;
+@@ -2336,7 +2863,7 @@
      join
      bready_mode = 1;
      if (resp != LOST) fail($sformatf("write cut by axi_rst_n answered %0d", resp));

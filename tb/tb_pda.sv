@@ -1038,9 +1038,11 @@ module tb_pda;
           master_aw_done = 1'b0;
           master_w_done = 1'b0;
           master_start_cycle = cycle;
+          // Drive the inverted address and data while their valid is low. The slave must take
+          // both in their handshake cycle, not before or after it.
           if (master_write) begin
-            s_axi_awaddr <= master_address;
-            s_axi_wdata <= master_wdata;
+            s_axi_awaddr <= master_aw_delay == 0 ? master_address : ~master_address;
+            s_axi_wdata <= master_w_delay == 0 ? master_wdata : ~master_wdata;
             s_axi_wstrb <= master_wstrb;
             s_axi_awvalid <= master_aw_delay == 0;
             s_axi_wvalid <= master_w_delay == 0;
@@ -1056,18 +1058,23 @@ module tb_pda;
             if (s_axi_awvalid && s_axi_awready) begin
               master_aw_done = 1'b1;
               s_axi_awvalid <= 1'b0;
+              s_axi_awaddr <= ~master_address;
             end else if (!master_aw_done && master_wait == master_aw_delay) begin
               s_axi_awvalid <= 1'b1;
+              s_axi_awaddr <= master_address;
             end
             if (s_axi_wvalid && s_axi_wready) begin
               master_w_done = 1'b1;
               s_axi_wvalid <= 1'b0;
+              s_axi_wdata <= ~master_wdata;
             end else if (!master_w_done && master_wait == master_w_delay) begin
               s_axi_wvalid <= 1'b1;
+              s_axi_wdata <= master_wdata;
             end
             if (master_aw_done && master_w_done) master_state = 2;
           end else if (s_axi_arvalid && s_axi_arready) begin
             s_axi_arvalid <= 1'b0;
+            s_axi_araddr <= ~master_address;
             master_state = 2;
           end
           if (master_wait > 1000) begin
