@@ -763,6 +763,14 @@ Requests that meet
        map.
    * - Patch location apply during a region
      - The region in progress keeps its location.
+   * - Writes to ``CMD`` or ``ERROR`` back to back, as fast as the
+       handshakes allow
+     - Each write gets its own response and acts in the order of the
+       writes, as it would alone. A SWAP written while a swap is pending
+       leaves that one swap pending, so two SWAPs before a region's end make
+       one swap. A write with APPLY right after an APPLY is refused,
+       because APPLY_BUSY is high, while a write of SWAP or START alone is
+       not refused by APPLY_BUSY.
 
 Resets
 ------

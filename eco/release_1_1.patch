@@ -575,7 +575,7 @@ diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
      end
      check_configuration("after read-only writes");
  
-@@ -2057,6 +2194,393 @@
+@@ -2071,6 +2208,393 @@
    endtask
  
    //--------------------------------------------------------------------------
@@ -969,7 +969,7 @@ diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
    // Traffic used by the reset runs
    //--------------------------------------------------------------------------
  
-@@ -2073,7 +2597,10 @@
+@@ -2087,7 +2611,10 @@
      logic [31:0] value;
      int resp;
      while (!traffic_stop) begin
@@ -981,7 +981,7 @@ diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
        axi_wait(random_range(0, 20));
      end
    endtask
-@@ -2336,7 +2863,7 @@
+@@ -2350,7 +2877,7 @@
      join
      bready_mode = 1;
      if (resp != LOST) fail($sformatf("write cut by axi_rst_n answered %0d", resp));

@@ -2036,6 +2036,20 @@ module tb_pda;
     idle_expect(256, "IDLE written with bits above its field");
     check_status("after commands with bits above the field");
 
+    note("back-to-back commands: SWAP, SWAP, APPLY, SWAP, then one full region");
+    patch_set(3, 3, 30, 30);
+    command(CMD_SWAP);
+    command(CMD_SWAP);
+    command(CMD_APPLY);
+    command(CMD_SWAP);
+    wait_apply_done();
+    check_status("after back-to-back commands");
+    camera_build(camera_frame_width, camera_frame_height, patch_column, patch_row, 1'b1);
+    camera_play(-1, 0, 100);
+    check_status("after the region that ends the pending swap");
+    check_errors("after the region that ends the pending swap");
+    if (swaps_done != 1) fail($sformatf("back-to-back SWAPs: %0d swaps at the region's end, expected 1", swaps_done));
+
     note("random response stalls");
     bready_mode = 2;
     rready_mode = 2;
