@@ -1038,9 +1038,11 @@ module tb_pda;
           master_aw_done = 1'b0;
           master_w_done = 1'b0;
           master_start_cycle = cycle;
+          // Drive the inverted address and data while their valid is low. The slave must take
+          // both in their handshake cycle, not before or after it.
           if (master_write) begin
-            s_axi_awaddr <= master_address;
-            s_axi_wdata <= master_wdata;
+            s_axi_awaddr <= master_aw_delay == 0 ? master_address : ~master_address;
+            s_axi_wdata <= master_w_delay == 0 ? master_wdata : ~master_wdata;
             s_axi_wstrb <= master_wstrb;
             s_axi_awvalid <= master_aw_delay == 0;
             s_axi_wvalid <= master_w_delay == 0;
@@ -1056,18 +1058,23 @@ module tb_pda;
             if (s_axi_awvalid && s_axi_awready) begin
               master_aw_done = 1'b1;
               s_axi_awvalid <= 1'b0;
+              s_axi_awaddr <= ~master_address;
             end else if (!master_aw_done && master_wait == master_aw_delay) begin
               s_axi_awvalid <= 1'b1;
+              s_axi_awaddr <= master_address;
             end
             if (s_axi_wvalid && s_axi_wready) begin
               master_w_done = 1'b1;
               s_axi_wvalid <= 1'b0;
+              s_axi_wdata <= ~master_wdata;
             end else if (!master_w_done && master_wait == master_w_delay) begin
               s_axi_wvalid <= 1'b1;
+              s_axi_wdata <= master_wdata;
             end
             if (master_aw_done && master_w_done) master_state = 2;
           end else if (s_axi_arvalid && s_axi_arready) begin
             s_axi_arvalid <= 1'b0;
+            s_axi_araddr <= ~master_address;
             master_state = 2;
           end
           if (master_wait > 1000) begin
@@ -2028,6 +2035,20 @@ module tb_pda;
     wait_apply_done();
     idle_expect(256, "IDLE written with bits above its field");
     check_status("after commands with bits above the field");
+
+    note("back-to-back commands: SWAP, SWAP, APPLY, SWAP, then one full region");
+    patch_set(3, 3, 30, 30);
+    command(CMD_SWAP);
+    command(CMD_SWAP);
+    command(CMD_APPLY);
+    command(CMD_SWAP);
+    wait_apply_done();
+    check_status("after back-to-back commands");
+    camera_build(camera_frame_width, camera_frame_height, patch_column, patch_row, 1'b1);
+    camera_play(-1, 0, 100);
+    check_status("after the region that ends the pending swap");
+    check_errors("after the region that ends the pending swap");
+    if (swaps_done != 1) fail($sformatf("back-to-back SWAPs: %0d swaps at the region's end, expected 1", swaps_done));
 
     note("random response stalls");
     bready_mode = 2;
