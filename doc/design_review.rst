@@ -294,8 +294,9 @@ Specification gaps shown by mutant survivors
 --------------------------------------------
 
 Release 1.2.1 answered the survivors of the sign-off's mutant draws with
-seeds 1 to 3 on release 1.0's RTL and on release 1.1's patched copy
-(runs/017-testbench-draws.rst). Where a survivor changed only what the
+seeds 1 to 6 on release 1.0's RTL and on release 1.1's patched copy
+(runs/017-testbench-draws.rst); seeds 4 to 6 were held out until the tests
+of seeds 1 to 3 were final. Where a survivor changed only what the
 specification left unstated, the specification now states what the ports
 show, as the released RTL does it, and a test checks it. Three of the rows
 close points that release 1.1's draws had left open. The RTL did not change.
@@ -392,3 +393,13 @@ close points that release 1.1's draws had left open. The RTL did not change.
      - Stated as free on purpose: a master must wait for each handshake
        (AXI4-Lite slave).
      - None: the mutant stays listed with that reason
+   * - M10
+     - What each ``CMD`` write of a back-to-back sequence does was not
+       stated; a slave that skipped its wait after APPLY and SWAP survived
+       a held-out draw (seed 6), changing only timing.
+     - minor
+     - Each write gets its own response and acts in order as it would
+       alone; two SWAPs before a region's end make one swap (Requests that
+       meet). The wait itself stays free (row M9).
+     - ``+test=axi``: SWAP, SWAP, APPLY and SWAP back to back, then a
+       region
