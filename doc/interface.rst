@@ -401,8 +401,11 @@ high, it is 16,384 cycles with four lanes (one word every cycle) and 32,767
 with two (one word every other cycle). With two lanes, a pause of
 ``stokes_ready`` of up to 8 cycles between words 2,000 and 15,000 of a map
 leaves the demodulation time at 32,767 cycles, because the words held back
-are sent one every cycle until the stream has caught up. The block never
-drops or repeats a word when ``stokes_ready`` is low. ``pix_ready`` stays
+are sent one every cycle until the stream has caught up. A pause in the last
+words of a map holds them back by at most its own length. The block never
+drops or repeats a word when ``stokes_ready`` is low. While ``stokes_valid``
+is high and ``stokes_ready`` low, ``stokes_valid``, ``stokes_last`` and
+``stokes_data`` keep their values into the next cycle. ``pix_ready`` stays
 low until the last read of the map has been issued, so binning and
 demodulation never share a bank port.
 

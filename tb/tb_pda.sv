@@ -50,6 +50,7 @@ module tb_pda;
   localparam int TRACKER_LATENCY = 10;
   localparam int TRACKER_LATENCY_LIMIT = 12;
   localparam int STOKES_PAUSE = 8;
+  localparam int STOKES_END_PAUSE = 7;
 
   // run control
   string test_name = "workload";
@@ -315,6 +316,7 @@ module tb_pda;
   int map_index;
   longint map_first_cycle;
   longint map_last_cycle;
+  longint map_before_end_cycle;
   int maps_checked = 0;
   int map_mismatches = 0;
 
@@ -603,6 +605,9 @@ module tb_pda;
   logic [6:0] mirror_last_x;
   logic [6:0] mirror_last_y;
   int map_stall_margin = 256;
+  bit stokes_waiting = 1'b0;
+  logic stokes_waiting_last;
+  logic [31:0] stokes_waiting_data;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -614,6 +619,7 @@ module tb_pda;
       core_reset();
       core_reset_cycle = cycle;
       mirror_held = 1'b0;
+      stokes_waiting = 1'b0;
     end else begin
 
       // detector stream
@@ -662,12 +668,23 @@ module tb_pda;
       // camera stream
       if (trk_valid) camera_pixel(trk_sof, trk_eol, trk_data);
 
+      // Stokes word held while stokes_ready is low
+      if (checking && stokes_waiting && (stokes_valid !== 1'b1 || stokes_last !== stokes_waiting_last ||
+                                         stokes_data !== stokes_waiting_data))
+        fail($sformatf("Stokes word %0d changed while stokes_ready was low: valid %b last %b data %08h, was %b %08h",
+                       map_index, stokes_valid, stokes_last, stokes_data, stokes_waiting_last,
+                       stokes_waiting_data));
+      stokes_waiting = stokes_valid === 1'b1 && stokes_ready === 1'b0;
+      stokes_waiting_last = stokes_last;
+      stokes_waiting_data = stokes_data;
+
       // Stokes stream
       if (checking && stokes_valid && stokes_ready) begin
         if (!map_due) begin
           fail($sformatf("Stokes word %08h with no map due", stokes_data));
         end else begin
           if (map_index == 0) map_first_cycle = cycle;
+          if (map_index == MAP_WORDS - 3) map_before_end_cycle = cycle;
           if (stokes_data !== expected_map[map_index]) begin
             map_mismatches++;
             if (map_mismatches <= 8)
@@ -1807,6 +1824,8 @@ module tb_pda;
         workload_demod();
         // A pause at two lanes fills the output stage's spare entry and leaves the map its time.
         if (lanes == 2) stokes_pause(MAP_WORDS / 2, STOKES_PAUSE);
+        // A pause with the last two words waiting puts the last one in the spare entry.
+        stokes_pause(MAP_WORDS - 2, STOKES_END_PAUSE);
         expect_map();
 
         // Continue the held frame without pix_sof, so that a lost held pixel shows as stray pixels.
@@ -1840,7 +1859,12 @@ module tb_pda;
         end
       end
     join
-    cycles = int'(map_last_cycle - map_first_cycle + 1);
+    // Count the last two words at the stated rate, since the pause at the end holds them back.
+    cycles = int'(map_before_end_cycle - map_first_cycle + 1) + (lanes == 4 ? 2 : 4);
+    note($sformatf("last word %0d cycles after word %0d, with stokes_ready low for %0d of them",
+                   map_last_cycle - map_before_end_cycle, MAP_WORDS - 3, STOKES_END_PAUSE));
+    if (map_last_cycle - map_before_end_cycle > (lanes == 4 ? 2 : 4) + STOKES_END_PAUSE)
+      fail("the pause at the map's end held the last words back longer than the pause");
     $display("FIGURE demod_cycles %0d", cycles);
     if (cycles != (lanes == 4 ? MAP_WORDS : 2 * MAP_WORDS - 1))
       fail($sformatf("map took %0d cycles with stokes_ready high%s, %0d expected at %0d lanes", cycles,
