@@ -770,6 +770,8 @@ module tb_pda;
   bit source_chained = 1'b0;
   logic [1:0] source_chain_state;
   int unsigned source_chain_pixels;
+  int source_chain_first;
+  int source_first_value = -1;
   int unsigned design_sum [4][BINS];
   bit design_on [4][BINS];
 
@@ -777,6 +779,7 @@ module tb_pda;
     int unsigned b;
     int unsigned in_bin;
     int unsigned share;
+    if (source_first_value >= 0 && position == source_begin) return 12'(source_first_value);
     case (source_kind)
       KIND_CONSTANT: return source_value;
       KIND_HIGH: return 12'd4000 + 12'(random_pixel() % 96);
@@ -806,6 +809,7 @@ module tb_pda;
     source_bubble = 0;
     source_pause = 0;
     source_chained = 1'b0;
+    source_first_value = source_chain_first;
   endfunction
 
   always @(posedge clk) begin
@@ -854,6 +858,7 @@ module tb_pda;
     source_bubble = bubble;
     source_bubble_run = 0;
     source_value = value;
+    source_first_value = -1;
     source_share = share;
     source_shares = shares;
     source_abort = 1'b0;
@@ -861,9 +866,10 @@ module tb_pda;
   endtask
 
   // Queue a short frame to follow the one in progress without a free cycle
-  task automatic frame_chain(int state, int unsigned pixels);
+  task automatic frame_chain(int state, int unsigned pixels, int first_value = -1);
     source_chain_state = 2'(state);
     source_chain_pixels = pixels;
+    source_chain_first = first_value;
     source_chained = 1'b1;
   endtask
 
@@ -3052,7 +3058,8 @@ module tb_pda;
     frame_send(2, KIND_DESIGNED);
     note("next frame chained to the closing one: its first pixel is taken before pix_ready falls");
     frame_start(3, KIND_DESIGNED);
-    frame_chain(0, FRAME_PIXELS);
+    // Give the held pixel every bit set, so that a held bit lost to 0 changes the second map.
+    frame_chain(0, FRAME_PIXELS, 12'hFFF);
     while (!map_due) flag_wait();
     clk_wait(2);
     if (!held_pixel) fail("the pixel after the closing one was not taken before pix_ready fell");
