@@ -3022,7 +3022,7 @@ module tb_pda;
   //--------------------------------------------------------------------------
 
   task automatic run_frames();
-    watchdog_cycles = 12_000_000;
+    watchdog_cycles = 13_500_000;
     power_on();
     read_lanes();
     configure_map(12, 1, 256);
@@ -3083,6 +3083,26 @@ module tb_pda;
     check_errors("after the second map");
     check_counters("after the second map");
     check_status("after the second map");
+
+    // A frame that rst_n cuts leaves nothing to bin: the next whole frame comes in ALIGN and is discarded.
+    note("rst_n in a binned frame, then a whole frame from the first cycle after release");
+    command(CMD_START);
+    settle();
+    frame_start(1, KIND_RANDOM);
+    clk_wait(3000);
+    frame_stop();
+    fork
+      reset_at_phase(1'b1, 1'b0, 0);
+      begin
+        while (rst_n) @(rst_n);
+        frame_start(2, KIND_RANDOM);
+      end
+    join
+    frame_wait();
+    settle();
+    check_errors("frame after rst_n");
+    check_counters("frame after rst_n");
+    check_status("frame after rst_n");
   endtask
 
   //--------------------------------------------------------------------------
