@@ -3,9 +3,10 @@ Release 1.1: error responses of the AXI4-Lite slave
 make eco-src applies this patch with patch -p1 to a copy of rtl, tb, model and tests.
 
 diff --git a/model/gen_cases.py b/model/gen_cases.py
+index 101e3c7..b2eef8c 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -308,9 +308,31 @@
+@@ -308,9 +308,31 @@ def tracker_text(log=None):
      return "\n".join(lines) + "\n"
  
  
@@ -39,9 +40,10 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
          print("writing %s" % os.path.relpath(path))
          text = build(print)
 diff --git a/model/pda_model.py b/model/pda_model.py
+index 3b0eb38..59edfa4 100644
 --- a/model/pda_model.py
 +++ b/model/pda_model.py
-@@ -252,3 +252,83 @@
+@@ -252,3 +252,83 @@ def result_word(result, valid=True, sent=False):
      for bit, flag in enumerate(flags):
          word |= int(bool(flag)) << (16 + bit)
      return word
@@ -126,9 +128,10 @@ diff --git a/model/pda_model.py b/model/pda_model.py
 +        return AxiResponse(SLVERR, WRITE_IGNORED)
 +    return AxiResponse(OKAY, WRITE_TAKES_EFFECT)
 diff --git a/model/test_pda_model.py b/model/test_pda_model.py
+index f547e10..4dad443 100644
 --- a/model/test_pda_model.py
 +++ b/model/test_pda_model.py
-@@ -329,11 +329,119 @@
+@@ -329,11 +329,119 @@ def test_granulation_estimate(number, shift):
      assert abs(result.y / 16 - shift[1]) <= 0.2
  
  
@@ -248,7 +251,7 @@ diff --git a/model/test_pda_model.py b/model/test_pda_model.py
  ])
  def test_cases_are_current(name, build):
      path = os.path.join(gen_cases.CASES_DIR, name)
-@@ -387,3 +495,15 @@
+@@ -387,3 +495,15 @@ def test_tracker_file_as_read():
          assert max(block[:1568]) <= 4095
          word = model.result_word(model.track(block[:784], block[784:1568]))
          assert block[1568] == word and word & 0x30000 == 0x10000
@@ -344,9 +347,10 @@ index 4e5426c..43ff404 100644
  
  endmodule
 diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
+index 597635d..8a5ac6a 100644
 --- a/tb/tb_pda.sv
 +++ b/tb/tb_pda.sv
-@@ -37,6 +37,7 @@
+@@ -37,6 +37,7 @@ module tb_pda;
    localparam int OKAY = 0;
    localparam int SLVERR = 2;
    localparam int LOST = -1;
@@ -354,7 +358,7 @@ diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
  
    localparam int ALIGN = 0;
    localparam int ACCUM = 1;
-@@ -114,6 +115,25 @@
+@@ -115,6 +116,25 @@ module tb_pda;
    int demod_cases = 0;
    int tracker_cases = 0;
  
@@ -380,7 +384,7 @@ diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
    //--------------------------------------------------------------------------
    // Clocks
    //--------------------------------------------------------------------------
-@@ -1021,6 +1041,69 @@
+@@ -1044,6 +1064,69 @@ module tb_pda;
      end
    endfunction
  
@@ -450,7 +454,7 @@ diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
    always @(posedge axi_clk) begin
      if (!axi_rst_n) begin
        s_axi_awvalid <= 1'b0;
-@@ -1031,6 +1114,38 @@
+@@ -1054,6 +1137,38 @@ module tb_pda;
          master_state = 0;
          master_pending = 1'b0;
        end
@@ -489,7 +493,7 @@ diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
      end else begin
        case (master_state)
          0: if (master_pending) begin
-@@ -1146,6 +1261,9 @@
+@@ -1169,6 +1284,9 @@ module tb_pda;
        b_waiting = 1'b0;
        r_waiting = 1'b0;
      end else if (checking) begin
@@ -499,7 +503,7 @@ diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
        if (b_waiting && (!s_axi_bvalid || s_axi_bresp !== b_held))
          fail("write response changed before it was taken");
        if (r_waiting && (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} !== r_held))
-@@ -1229,6 +1347,15 @@
+@@ -1252,6 +1370,15 @@ module tb_pda;
        fail($sformatf("%s: %02h reads %08h, expected %08h (mask %08h)", what, address, data, expected, mask));
    endtask
  
@@ -515,7 +519,7 @@ diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
    // Read so that s_axi_rvalid is first high in the target cycle, or in the next where the axi_clk
    // edges fall so, and give the cycle in which it was. The read leaves eight cycles before.
    task automatic read_in_cycle(logic [7:0] address, longint target, output logic [31:0] data,
-@@ -1615,14 +1742,23 @@
+@@ -1638,14 +1765,23 @@ module tb_pda;
    //--------------------------------------------------------------------------
  
    task automatic load_vectors();
@@ -541,7 +545,7 @@ diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
      for (int c = 0; c < demod_cases; c++) begin
        logic signed [17:0] row [4];
        int unsigned sums [4];
-@@ -1660,6 +1796,7 @@
+@@ -1683,6 +1819,7 @@ module tb_pda;
      case (test_name)
        "workload": run_workload();
        "axi": run_axi();
@@ -549,7 +553,7 @@ diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
        "reset_core": run_reset_core();
        "reset_axi": run_reset_axi();
        "reset_both": run_reset_both();
-@@ -1885,7 +2022,7 @@
+@@ -1919,7 +2056,7 @@ module tb_pda;
      read_expect(ADDR_ERROR, 32'd0, 32'hFFFF_FFFF, "ERROR reset value");
      read_expect(ADDR_TRK_RESULT, 32'd0, 32'hFFFF_FFFF, "TRK_RESULT reset value");
      read_expect(ADDR_CMD, 32'd0, 32'hFFFF_FFFF, "CMD reads 0");
@@ -558,7 +562,7 @@ diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
  
      note("back-to-back reads and writes with ready held high");
      responses_before = b_count;
-@@ -1966,13 +2103,13 @@
+@@ -2000,13 +2137,13 @@ module tb_pda;
      note("read-only and unmapped writes");
      foreach (read_only[i]) begin
        read_value(8'(read_only[i]), value);
@@ -575,10 +579,11 @@ diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
      end
      check_configuration("after read-only writes");
  
-@@ -2071,6 +2208,393 @@
+@@ -2104,6 +2241,393 @@ module tb_pda;
+     check_counters("at the end");
    endtask
  
-   //--------------------------------------------------------------------------
++  //--------------------------------------------------------------------------
 +  // axi_errors: the response map, streamed and held responses, each reset
 +  //--------------------------------------------------------------------------
 +
@@ -965,11 +970,10 @@ diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
 +    check_counters("after the core reset pass");
 +  endtask
 +
-+  //--------------------------------------------------------------------------
+   //--------------------------------------------------------------------------
    // Traffic used by the reset runs
    //--------------------------------------------------------------------------
- 
-@@ -2087,7 +2611,10 @@
+@@ -2121,7 +2645,10 @@ module tb_pda;
      logic [31:0] value;
      int resp;
      while (!traffic_stop) begin
@@ -981,7 +985,7 @@ diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
        axi_wait(random_range(0, 20));
      end
    endtask
-@@ -2350,7 +2877,7 @@
+@@ -2384,7 +2911,7 @@ module tb_pda;
      join
      bready_mode = 1;
      if (resp != LOST) fail($sformatf("write cut by axi_rst_n answered %0d", resp));

@@ -50,6 +50,7 @@ module tb_pda;
   localparam int TRACKER_LATENCY = 10;
   localparam int TRACKER_LATENCY_LIMIT = 12;
   localparam int STOKES_PAUSE = 8;
+  localparam int STOKES_END_PAUSE = 7;
 
   // run control
   string test_name = "workload";
@@ -315,6 +316,7 @@ module tb_pda;
   int map_index;
   longint map_first_cycle;
   longint map_last_cycle;
+  longint map_before_end_cycle;
   int maps_checked = 0;
   int map_mismatches = 0;
 
@@ -603,6 +605,9 @@ module tb_pda;
   logic [6:0] mirror_last_x;
   logic [6:0] mirror_last_y;
   int map_stall_margin = 256;
+  bit stokes_waiting = 1'b0;
+  logic stokes_waiting_last;
+  logic [31:0] stokes_waiting_data;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -614,6 +619,7 @@ module tb_pda;
       core_reset();
       core_reset_cycle = cycle;
       mirror_held = 1'b0;
+      stokes_waiting = 1'b0;
     end else begin
 
       // detector stream
@@ -662,12 +668,23 @@ module tb_pda;
       // camera stream
       if (trk_valid) camera_pixel(trk_sof, trk_eol, trk_data);
 
+      // Stokes word held while stokes_ready is low
+      if (checking && stokes_waiting && (stokes_valid !== 1'b1 || stokes_last !== stokes_waiting_last ||
+                                         stokes_data !== stokes_waiting_data))
+        fail($sformatf("Stokes word %0d changed while stokes_ready was low: valid %b last %b data %08h, was %b %08h",
+                       map_index, stokes_valid, stokes_last, stokes_data, stokes_waiting_last,
+                       stokes_waiting_data));
+      stokes_waiting = stokes_valid === 1'b1 && stokes_ready === 1'b0;
+      stokes_waiting_last = stokes_last;
+      stokes_waiting_data = stokes_data;
+
       // Stokes stream
       if (checking && stokes_valid && stokes_ready) begin
         if (!map_due) begin
           fail($sformatf("Stokes word %08h with no map due", stokes_data));
         end else begin
           if (map_index == 0) map_first_cycle = cycle;
+          if (map_index == MAP_WORDS - 3) map_before_end_cycle = cycle;
           if (stokes_data !== expected_map[map_index]) begin
             map_mismatches++;
             if (map_mismatches <= 8)
@@ -753,6 +770,8 @@ module tb_pda;
   bit source_chained = 1'b0;
   logic [1:0] source_chain_state;
   int unsigned source_chain_pixels;
+  int source_chain_first;
+  int source_first_value = -1;
   int unsigned design_sum [4][BINS];
   bit design_on [4][BINS];
 
@@ -760,6 +779,7 @@ module tb_pda;
     int unsigned b;
     int unsigned in_bin;
     int unsigned share;
+    if (source_first_value >= 0 && position == source_begin) return 12'(source_first_value);
     case (source_kind)
       KIND_CONSTANT: return source_value;
       KIND_HIGH: return 12'd4000 + 12'(random_pixel() % 96);
@@ -789,6 +809,7 @@ module tb_pda;
     source_bubble = 0;
     source_pause = 0;
     source_chained = 1'b0;
+    source_first_value = source_chain_first;
   endfunction
 
   always @(posedge clk) begin
@@ -837,6 +858,7 @@ module tb_pda;
     source_bubble = bubble;
     source_bubble_run = 0;
     source_value = value;
+    source_first_value = -1;
     source_share = share;
     source_shares = shares;
     source_abort = 1'b0;
@@ -844,9 +866,10 @@ module tb_pda;
   endtask
 
   // Queue a short frame to follow the one in progress without a free cycle
-  task automatic frame_chain(int state, int unsigned pixels);
+  task automatic frame_chain(int state, int unsigned pixels, int first_value = -1);
     source_chain_state = 2'(state);
     source_chain_pixels = pixels;
+    source_chain_first = first_value;
     source_chained = 1'b1;
   endtask
 
@@ -1777,6 +1800,7 @@ module tb_pda;
     bit detector_done = 1'b0;
     int pairs = 0;
     int cycles;
+    int rate_cycles;
     watchdog_cycles = 10_500_000;
     power_on();
     read_lanes();
@@ -1814,6 +1838,8 @@ module tb_pda;
         workload_demod();
         // A pause at two lanes fills the output stage's spare entry and leaves the map its time.
         if (lanes == 2) stokes_pause(MAP_WORDS / 2, STOKES_PAUSE);
+        // A pause with the last two words waiting puts the last one in the spare entry.
+        stokes_pause(MAP_WORDS - 2, STOKES_END_PAUSE);
         expect_map();
 
         // Continue the held frame without pix_sof, so that a lost held pixel shows as stray pixels.
@@ -1847,11 +1873,19 @@ module tb_pda;
         end
       end
     join
+    // Count the last two words at the stated rate, since the pause at the end holds them back.
+    // Check the rate up to the last two words, which the pause at the end may hold back by its length
+    rate_cycles = int'(map_before_end_cycle - map_first_cycle + 1) + (lanes == 4 ? 2 : 4);
     cycles = int'(map_last_cycle - map_first_cycle + 1);
+    note($sformatf("last word %0d cycles after word %0d, with stokes_ready low for %0d of them",
+                   map_last_cycle - map_before_end_cycle, MAP_WORDS - 3, STOKES_END_PAUSE));
+    if (rate_cycles != (lanes == 4 ? MAP_WORDS : 2 * MAP_WORDS - 1))
+      fail($sformatf("map took %0d cycles to word %0d with stokes_ready high%s, %0d expected at %0d lanes",
+                     rate_cycles - (lanes == 4 ? 2 : 4), MAP_WORDS - 3, lanes == 2 ? " but for the pause" : "",
+                     (lanes == 4 ? MAP_WORDS : 2 * MAP_WORDS - 1) - (lanes == 4 ? 2 : 4), lanes));
+    if (cycles < rate_cycles || cycles > rate_cycles + STOKES_END_PAUSE)
+      fail($sformatf("map took %0d cycles, more than the pause at its end explains", cycles));
     $display("FIGURE demod_cycles %0d", cycles);
-    if (cycles != (lanes == 4 ? MAP_WORDS : 2 * MAP_WORDS - 1))
-      fail($sformatf("map took %0d cycles with stokes_ready high%s, %0d expected at %0d lanes", cycles,
-                     lanes == 2 ? " but for the pause" : "", lanes == 4 ? MAP_WORDS : 2 * MAP_WORDS - 1, lanes));
     if (cycles > 43750) fail("map exceeds the 43,750-cycle gap");
     $display("FIGURE tracker_latency %0d", latency_max);
     if (latency_count < 2 * tracker_cases) fail($sformatf("only %0d mirror shifts", latency_count));
@@ -3013,7 +3047,7 @@ module tb_pda;
   //--------------------------------------------------------------------------
 
   task automatic run_frames();
-    watchdog_cycles = 12_000_000;
+    watchdog_cycles = 13_500_000;
     power_on();
     read_lanes();
     configure_map(12, 1, 256);
@@ -3049,7 +3083,8 @@ module tb_pda;
     frame_send(2, KIND_DESIGNED);
     note("next frame chained to the closing one: its first pixel is taken before pix_ready falls");
     frame_start(3, KIND_DESIGNED);
-    frame_chain(0, FRAME_PIXELS);
+    // Give the held pixel every bit set, so that a held bit lost to 0 changes the second map.
+    frame_chain(0, FRAME_PIXELS, 12'hFFF);
     while (!map_due) flag_wait();
     clk_wait(2);
     if (!held_pixel) fail("the pixel after the closing one was not taken before pix_ready fell");
@@ -3073,6 +3108,26 @@ module tb_pda;
     check_errors("after the second map");
     check_counters("after the second map");
     check_status("after the second map");
+
+    // A frame that rst_n cuts leaves nothing to bin: the next whole frame comes in ALIGN and is discarded.
+    note("rst_n in a binned frame, then a whole frame from the first cycle after release");
+    command(CMD_START);
+    settle();
+    frame_start(1, KIND_RANDOM);
+    clk_wait(3000);
+    frame_stop();
+    fork
+      reset_at_phase(1'b1, 1'b0, 0);
+      begin
+        while (rst_n) @(rst_n);
+        frame_start(2, KIND_RANDOM);
+      end
+    join
+    frame_wait();
+    settle();
+    check_errors("frame after rst_n");
+    check_counters("frame after rst_n");
+    check_status("frame after rst_n");
   endtask
 
   //--------------------------------------------------------------------------
