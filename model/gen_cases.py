@@ -247,6 +247,17 @@ def pair_bit_zero_pair():
     return reference, live
 
 
+# Match at (0, 0) through one row that steps by 9 and 5 counts between columns, so that the x axis
+# divides n = 9 by d / 2 = 19 and its first remainder is odd
+def odd_remainder_pair():
+    steps = [500 if u < 2 else 509 if u <= 10 else 514 for u in range(model.REGION)]
+    reference = []
+    for v in range(model.REGION):
+        for u in range(model.REGION):
+            reference.append(1000 * (v % 3) + (steps[u] if v == 14 else 0))
+    return reference, list(reference)
+
+
 GRANULATION_SHIFTS = [
     (0.0, 0.0), (0.25, -0.2), (-0.7, 0.45), (1.3, -1.4),
     (-1.45, 0.9), (0.6, 1.35), (-1.0, -1.0),
@@ -271,6 +282,7 @@ def tracker_cases():
         border = (abs(shift_x) > 2.0, abs(shift_y) > 2.0)
         cases.append((name, granulation_pair(7200 + number, shift_x, shift_y), border))
     cases.append(("minimum at (+2, +1), (+1, +1) one above it", pair_bit_zero_pair(), (True, False)))
+    cases.append(("x divide of 9 by 19, odd first remainder", odd_remainder_pair(), (False, False)))
     return cases
 
 

@@ -311,6 +311,15 @@ def test_pair_bit_zero():
     assert model.result_word(result) == 0x00051020
 
 
+def test_odd_remainder():
+    # S(-1, 0) 14, S(0, 0) 0, S(+1, 0) 5: 16 x 9 / 38 is 3.79, and the first remainder of the divide is odd
+    result = model.track(*gen_cases.odd_remainder_pair())
+    assert [result.sads[model.shift_index(dx, 0)] for dx in range(-2, 3)] == [28, 14, 0, 5, 10]
+    assert min(value for index, value in enumerate(result.sads) if index // 5 != 2) > 2 ** 16
+    assert (result.x, result.y, result.border_x, result.border_y) == (4, 0, False, False)
+    assert model.result_word(result) == 0x00010004
+
+
 def test_integer_shift_sign():
     rng = random.Random(11)
     field = [[rng.randint(0, 4095) for _ in range(32)] for _ in range(32)]
