@@ -347,7 +347,7 @@ index 4e5426c..43ff404 100644
  
  endmodule
 diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
-index 89fbf86..1cea3f0 100644
+index ca7ddad..a5760f8 100644
 --- a/tb/tb_pda.sv
 +++ b/tb/tb_pda.sv
 @@ -37,6 +37,7 @@ module tb_pda;

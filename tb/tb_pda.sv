@@ -2832,6 +2832,7 @@ module tb_pda;
     camera_play(-1, 0, 80);
     settle();
     check_result("patch not whole");
+    check_status("short-row region, spare left incomplete");
     camera_random(0, 64);
     settle();
     check_errors("patch not whole");
