@@ -492,8 +492,9 @@ region. The swapped-in reference is used from the next region on.
 While the live reference is incomplete the block sends no shift.
 After ``rst_n`` both references are incomplete, so tracking starts after the
 first complete region has been swapped in. The first region after ``rst_n``
-has no preloaded reference, so the X and Y that ``TRK_RESULT`` shows for it
-are not defined.
+has no preloaded reference, so the X, Y, BORDER_X and BORDER_Y that
+``TRK_RESULT`` shows for it are not defined. Its VALID bit is set and its SENT
+bit is low.
 
 The least gap between the end of a region and the start of the next is 64
 cycles, in which the block reloads the start of the reference (it needs 62). A region that
