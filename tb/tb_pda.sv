@@ -1766,6 +1766,28 @@ module tb_pda;
     camera_hold = 1'b0;
   endtask
 
+  // Read FRAMES just before the count of the frame in progress shows, then after, as for DISCARDS
+  task automatic frames_timing();
+    logic [31:0] previous;
+    logic [31:0] timed;
+    logic [31:0] current;
+    longint first;
+    longint marker;
+    while (source_position < source_end - 50000) @(negedge clk);
+    pause_tracker();
+    read_value(ADDR_FRAMES, previous);
+    while (source_position < source_end - 32) @(negedge clk);
+    marker = cycle;
+    read_in_cycle(ADDR_FRAMES, marker + 40, timed, first);
+    frame_wait();
+    settle();
+    read_value(ADDR_FRAMES, current);
+    status_window("FRAMES", first - (frame_end_cycle + 2), timed, previous, current);
+    if (first - (frame_end_cycle + 2) > 7)
+      fail("the timed FRAMES read came after the cycles that must show the earlier value");
+    camera_hold = 1'b0;
+  endtask
+
   task automatic run_workload();
     bit detector_done = 1'b0;
     int pairs = 0;
@@ -1792,6 +1814,10 @@ module tb_pda;
               workload_frame_one();
             end
             if (f == 1 && s == 3) frame_chain(0, 1);
+            if (f == 1 && s == 2) begin
+              note("second frame of state 2, FRAMES read as it counts the frame");
+              frames_timing();
+            end
             frame_wait();
             if (f == 1 && s == 0) begin
               note("third frame of state 0 at 4095, discarded, DISCARDS read as it counts the frame");
