@@ -701,6 +701,9 @@ sooner (the earlier value up to n = 5, the new one from n = 8).
    * - ``FRAMES``, ``DISCARDS``
      - For a frame that is counted or discarded, the second cycle after the
        transfer of its last pixel.
+   * - ``MAPS``
+     - The cycle after the transfer of the map's last word, the one with
+       ``stokes_last`` high.
 
 The other status fields change a few cycles after their events, in cycles
 that this page leaves open. A read in the first cycles after either reset may

@@ -347,7 +347,7 @@ index 4e5426c..43ff404 100644
  
  endmodule
 diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
-index ad66c8f..40c3f6d 100644
+index f0bde70..8826f0a 100644
 --- a/tb/tb_pda.sv
 +++ b/tb/tb_pda.sv
 @@ -37,6 +37,7 @@ module tb_pda;
@@ -553,7 +553,7 @@ index ad66c8f..40c3f6d 100644
        "reset_core": run_reset_core();
        "reset_axi": run_reset_axi();
        "reset_both": run_reset_both();
-@@ -1904,7 +2041,7 @@ module tb_pda;
+@@ -1931,7 +2068,7 @@ module tb_pda;
      read_expect(ADDR_ERROR, 32'd0, 32'hFFFF_FFFF, "ERROR reset value");
      read_expect(ADDR_TRK_RESULT, 32'd0, 32'hFFFF_FFFF, "TRK_RESULT reset value");
      read_expect(ADDR_CMD, 32'd0, 32'hFFFF_FFFF, "CMD reads 0");
@@ -562,7 +562,7 @@ index ad66c8f..40c3f6d 100644
  
      note("back-to-back reads and writes with ready held high");
      responses_before = b_count;
-@@ -1985,13 +2122,13 @@ module tb_pda;
+@@ -2012,13 +2149,13 @@ module tb_pda;
      note("read-only and unmapped writes");
      foreach (read_only[i]) begin
        read_value(8'(read_only[i]), value);
@@ -579,7 +579,7 @@ index ad66c8f..40c3f6d 100644
      end
      check_configuration("after read-only writes");
  
-@@ -2075,6 +2212,393 @@ module tb_pda;
+@@ -2102,6 +2239,393 @@ module tb_pda;
      check_counters("at the end");
    endtask
  
@@ -973,7 +973,7 @@ index ad66c8f..40c3f6d 100644
    //--------------------------------------------------------------------------
    // Traffic used by the reset runs
    //--------------------------------------------------------------------------
-@@ -2092,7 +2616,10 @@ module tb_pda;
+@@ -2119,7 +2643,10 @@ module tb_pda;
      logic [31:0] value;
      int resp;
      while (!traffic_stop) begin
@@ -985,7 +985,7 @@ index ad66c8f..40c3f6d 100644
        axi_wait(random_range(0, 20));
      end
    endtask
-@@ -2355,7 +2882,7 @@ module tb_pda;
+@@ -2382,7 +2909,7 @@ module tb_pda;
      join
      bready_mode = 1;
      if (resp != LOST) fail($sformatf("write cut by axi_rst_n answered %0d", resp));

@@ -1788,6 +1788,32 @@ module tb_pda;
     camera_hold = 1'b0;
   endtask
 
+  // Check the map and read MAPS just before its count shows, then after. The last words stream
+  // without a pause, so the transfer of the last one is a fixed number of cycles after the marker.
+  task automatic maps_timing();
+    logic [31:0] previous;
+    logic [31:0] timed;
+    logic [31:0] current;
+    longint first;
+    longint marker;
+    pause_tracker();
+    read_value(ADDR_MAPS, previous);
+    fork
+      expect_map();
+      begin
+        while (map_index < MAP_WORDS - 32) flag_wait();
+        marker = cycle;
+        read_in_cycle(ADDR_MAPS, marker + (lanes == 4 ? 39 : 71), timed, first);
+      end
+    join
+    settle();
+    read_value(ADDR_MAPS, current);
+    status_window("MAPS", first - (map_last_cycle + 1), timed, previous, current);
+    if (first - (map_last_cycle + 1) > 7)
+      fail("the timed MAPS read came after the cycles that must show the earlier value");
+    camera_hold = 1'b0;
+  endtask
+
   task automatic run_workload();
     bit detector_done = 1'b0;
     int pairs = 0;
@@ -1833,7 +1859,8 @@ module tb_pda;
         workload_demod();
         // A pause at two lanes fills the output stage's spare entry and leaves the map its time.
         if (lanes == 2) stokes_pause(MAP_WORDS / 2, STOKES_PAUSE);
-        expect_map();
+        note("MAPS read as it counts the map");
+        maps_timing();
 
         // Continue the held frame without pix_sof, so that a lost held pixel shows as stray pixels.
         note("the held frame goes on after the map");
