@@ -3,10 +3,10 @@ Release 1.1: error responses of the AXI4-Lite slave
 make eco-src applies this patch with patch -p1 to a copy of rtl, tb, model and tests.
 
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 101e3c7..b2eef8c 100644
+index 08f409b..f99541f 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -308,9 +308,31 @@ def tracker_text(log=None):
+@@ -320,9 +320,31 @@ def tracker_text(log=None):
      return "\n".join(lines) + "\n"
  
  
@@ -128,10 +128,10 @@ index 3b0eb38..59edfa4 100644
 +        return AxiResponse(SLVERR, WRITE_IGNORED)
 +    return AxiResponse(OKAY, WRITE_TAKES_EFFECT)
 diff --git a/model/test_pda_model.py b/model/test_pda_model.py
-index f547e10..4dad443 100644
+index ed5d988..40491d2 100644
 --- a/model/test_pda_model.py
 +++ b/model/test_pda_model.py
-@@ -329,11 +329,119 @@ def test_granulation_estimate(number, shift):
+@@ -338,11 +338,119 @@ def test_granulation_estimate(number, shift):
      assert abs(result.y / 16 - shift[1]) <= 0.2
  
  
@@ -251,7 +251,7 @@ index f547e10..4dad443 100644
  ])
  def test_cases_are_current(name, build):
      path = os.path.join(gen_cases.CASES_DIR, name)
-@@ -387,3 +495,15 @@ def test_tracker_file_as_read():
+@@ -396,3 +504,15 @@ def test_tracker_file_as_read():
          assert max(block[:1568]) <= 4095
          word = model.result_word(model.track(block[:784], block[784:1568]))
          assert block[1568] == word and word & 0x30000 == 0x10000
@@ -347,7 +347,7 @@ index 4e5426c..43ff404 100644
  
  endmodule
 diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
-index 597635d..8a5ac6a 100644
+index a7c4d45..7c1c9ad 100644
 --- a/tb/tb_pda.sv
 +++ b/tb/tb_pda.sv
 @@ -37,6 +37,7 @@ module tb_pda;
@@ -553,7 +553,7 @@ index 597635d..8a5ac6a 100644
        "reset_core": run_reset_core();
        "reset_axi": run_reset_axi();
        "reset_both": run_reset_both();
-@@ -1919,7 +2056,7 @@ module tb_pda;
+@@ -1976,7 +2113,7 @@ module tb_pda;
      read_expect(ADDR_ERROR, 32'd0, 32'hFFFF_FFFF, "ERROR reset value");
      read_expect(ADDR_TRK_RESULT, 32'd0, 32'hFFFF_FFFF, "TRK_RESULT reset value");
      read_expect(ADDR_CMD, 32'd0, 32'hFFFF_FFFF, "CMD reads 0");
@@ -562,7 +562,7 @@ index 597635d..8a5ac6a 100644
  
      note("back-to-back reads and writes with ready held high");
      responses_before = b_count;
-@@ -2000,13 +2137,13 @@ module tb_pda;
+@@ -2057,13 +2194,13 @@ module tb_pda;
      note("read-only and unmapped writes");
      foreach (read_only[i]) begin
        read_value(8'(read_only[i]), value);
@@ -579,7 +579,7 @@ index 597635d..8a5ac6a 100644
      end
      check_configuration("after read-only writes");
  
-@@ -2104,6 +2241,393 @@ module tb_pda;
+@@ -2161,6 +2298,393 @@ module tb_pda;
      check_counters("at the end");
    endtask
  
@@ -973,7 +973,7 @@ index 597635d..8a5ac6a 100644
    //--------------------------------------------------------------------------
    // Traffic used by the reset runs
    //--------------------------------------------------------------------------
-@@ -2121,7 +2645,10 @@ module tb_pda;
+@@ -2178,7 +2702,10 @@ module tb_pda;
      logic [31:0] value;
      int resp;
      while (!traffic_stop) begin
@@ -985,7 +985,7 @@ index 597635d..8a5ac6a 100644
        axi_wait(random_range(0, 20));
      end
    endtask
-@@ -2384,7 +2911,7 @@ module tb_pda;
+@@ -2441,7 +2968,7 @@ module tb_pda;
      join
      bready_mode = 1;
      if (resp != LOST) fail($sformatf("write cut by axi_rst_n answered %0d", resp));

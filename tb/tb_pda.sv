@@ -1796,6 +1796,55 @@ module tb_pda;
     camera_hold = 1'b0;
   endtask
 
+  // Read FRAMES just before the count of the frame in progress shows, then after, as for DISCARDS
+  task automatic frames_timing();
+    logic [31:0] previous;
+    logic [31:0] timed;
+    logic [31:0] current;
+    longint first;
+    longint marker;
+    while (source_position < source_end - 50000) @(negedge clk);
+    pause_tracker();
+    read_value(ADDR_FRAMES, previous);
+    while (source_position < source_end - 32) @(negedge clk);
+    marker = cycle;
+    read_in_cycle(ADDR_FRAMES, marker + 40, timed, first);
+    frame_wait();
+    settle();
+    read_value(ADDR_FRAMES, current);
+    status_window("FRAMES", first - (frame_end_cycle + 2), timed, previous, current);
+    if (first - (frame_end_cycle + 2) > 7)
+      fail("the timed FRAMES read came after the cycles that must show the earlier value");
+    camera_hold = 1'b0;
+  endtask
+
+  // Check the map and read MAPS just before its count shows, then after. The last words stream
+  // without a pause, so the transfer of the last one is a fixed number of cycles after the marker.
+  task automatic maps_timing();
+    logic [31:0] previous;
+    logic [31:0] timed;
+    logic [31:0] current;
+    longint first;
+    longint marker;
+    pause_tracker();
+    read_value(ADDR_MAPS, previous);
+    fork
+      expect_map();
+      begin
+        // Aim the read 6 cycles after the count, which changes 9 cycles after the end pause starts
+        while (map_index < MAP_WORDS - 2) flag_wait();
+        marker = cycle;
+        read_in_cycle(ADDR_MAPS, marker + STOKES_END_PAUSE + 8, timed, first);
+      end
+    join
+    settle();
+    read_value(ADDR_MAPS, current);
+    status_window("MAPS", first - (map_last_cycle + 1), timed, previous, current);
+    if (first - (map_last_cycle + 1) > 7)
+      fail("the timed MAPS read came after the cycles that must show the earlier value");
+    camera_hold = 1'b0;
+  endtask
+
   task automatic run_workload();
     bit detector_done = 1'b0;
     int pairs = 0;
@@ -1823,6 +1872,10 @@ module tb_pda;
               workload_frame_one();
             end
             if (f == 1 && s == 3) frame_chain(0, 1);
+            if (f == 1 && s == 2) begin
+              note("second frame of state 2, FRAMES read as it counts the frame");
+              frames_timing();
+            end
             frame_wait();
             if (f == 1 && s == 0) begin
               note("third frame of state 0 at 4095, discarded, DISCARDS read as it counts the frame");
@@ -1838,9 +1891,13 @@ module tb_pda;
         workload_demod();
         // A pause at two lanes fills the output stage's spare entry and leaves the map its time.
         if (lanes == 2) stokes_pause(MAP_WORDS / 2, STOKES_PAUSE);
-        // A pause with the last two words waiting puts the last one in the spare entry.
-        stokes_pause(MAP_WORDS - 2, STOKES_END_PAUSE);
-        expect_map();
+        // A pause with the last two words waiting puts the last one in the spare entry, and MAPS is read
+        // as the map's end counts.
+        note("MAPS read as it counts the map");
+        fork
+          stokes_pause(MAP_WORDS - 2, STOKES_END_PAUSE);
+          maps_timing();
+        join
 
         // Continue the held frame without pix_sof, so that a lost held pixel shows as stray pixels.
         note("the held frame goes on after the map");
@@ -2887,6 +2944,7 @@ module tb_pda;
     camera_play(-1, 0, 80);
     settle();
     check_result("patch not whole");
+    check_status("short-row region, spare left incomplete");
     camera_random(0, 64);
     settle();
     check_errors("patch not whole");
