@@ -347,7 +347,7 @@ index 4e5426c..43ff404 100644
  
  endmodule
 diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
-index a7c4d45..7c1c9ad 100644
+index e3d2f95..47fc8b5 100644
 --- a/tb/tb_pda.sv
 +++ b/tb/tb_pda.sv
 @@ -37,6 +37,7 @@ module tb_pda;

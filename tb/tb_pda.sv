@@ -1831,10 +1831,10 @@ module tb_pda;
     fork
       expect_map();
       begin
-        // Aim the read 6 cycles after the count, which changes 9 cycles after the end pause starts
+        // Aim the read 7 cycles after the count, which changes 9 cycles after the end pause starts
         while (map_index < MAP_WORDS - 2) flag_wait();
         marker = cycle;
-        read_in_cycle(ADDR_MAPS, marker + STOKES_END_PAUSE + 8, timed, first);
+        read_in_cycle(ADDR_MAPS, marker + STOKES_END_PAUSE + 9, timed, first);
       end
     join
     settle();
