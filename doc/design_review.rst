@@ -374,7 +374,9 @@ close points that release 1.1's draws had left open. The RTL did not change.
        The two cycles between are free on purpose, with the reason stated
        (Status timing).
      - ``+test=tracker``: timed reads of ``TRK_RESULT`` 2 to 13 cycles after
-       each result; ``+test=workload``: a timed read of ``DISCARDS``
+       each result; ``+test=workload``: timed reads of ``DISCARDS``,
+       ``FRAMES`` and, with its cycle 0 stated after a held-out draw (seed
+       6), ``MAPS``
    * - M8
      - The list's one map ran with ``stokes_ready`` high throughout, so the
        output stage's spare entry was never used, and a stage that dropped
@@ -403,3 +405,14 @@ close points that release 1.1's draws had left open. The RTL did not change.
        meet). The wait itself stays free (row M9).
      - ``+test=axi``: SWAP, SWAP, APPLY and SWAP back to back, then a
        region
+   * - M11
+     - The specification did not say that a Stokes word keeps its outputs
+       while ``stokes_ready`` is low, nor what a pause in a map's last words
+       does; a stage that took the spare entry's last flag early survived
+       a held-out draw (seed 6).
+     - minor
+     - The three outputs hold while ``stokes_valid`` is high and
+       ``stokes_ready`` low, and a pause in the last words holds them back
+       by at most its length (Stokes stream).
+     - ``+test=workload``: a 7-cycle pause with the map's last two words
+       waiting, and every held word compared cycle by cycle
