@@ -171,3 +171,13 @@ Slack is at the slow corner for setup and at the fast corner for hold, with
      - 0
      - 31,101
      - 718,100
+   * - 017-testbench-draws
+     - Release 1.2.1, whole sign-off of the three layouts with the new
+       testbench (grade's figures)
+     - 0.259
+     - 0
+     - 0.116
+     - 0
+     - 0
+     - 31,101
+     - 718,100

@@ -1,5 +1,5 @@
 name,figure,value
-pda,bench_demod_cycles,32767
+pda,bench_demod_cycles,32772
 pda,bench_tracker_latency,10
 pda,cell_area_um2,714050
 pda,core_area_um2,3.44039e+06
@@ -9,12 +9,12 @@ pda,exceptions,8
 pda,hold_slack_ns,0.124967
 pda,max_delays_ns,25
 pda,period_ns,11.43
-pda,power_mw,24.9862
+pda,power_mw,24.5015
 pda,setup_slack_ns,1.25393
 pda,synth_cells,30844
 pda,timed_endpoints,34148
 pda,wire_length_um,2.43597e+06
-pda_100,bench_demod_cycles,32767
+pda_100,bench_demod_cycles,32772
 pda_100,bench_tracker_latency,10
 pda_100,cell_area_um2,718100
 pda_100,core_area_um2,3.44039e+06
@@ -24,12 +24,12 @@ pda_100,exceptions,8
 pda_100,hold_slack_ns,0.115562
 pda_100,max_delays_ns,25
 pda_100,period_ns,10
-pda_100,power_mw,28.5883
+pda_100,power_mw,28.0294
 pda_100,setup_slack_ns,0.258608
 pda_100,synth_cells,31101
 pda_100,timed_endpoints,34156
 pda_100,wire_length_um,2.46036e+06
-pda_eco1,bench_demod_cycles,32767
+pda_eco1,bench_demod_cycles,32772
 pda_eco1,bench_tracker_latency,10
 pda_eco1,cell_area_um2,714482
 pda_eco1,core_area_um2,3.44039e+06
@@ -39,7 +39,7 @@ pda_eco1,exceptions,8
 pda_eco1,hold_slack_ns,0.125613
 pda_eco1,max_delays_ns,25
 pda_eco1,period_ns,11.43
-pda_eco1,power_mw,24.9905
+pda_eco1,power_mw,24.5059
 pda_eco1,setup_slack_ns,1.25393
 pda_eco1,synth_cells,30927
 pda_eco1,timed_endpoints,34156
