@@ -650,7 +650,9 @@ Run 012 passed the whole sign-off, but it did not cover the following:
    * - Transitions of ``scan_en`` and ``scan_mode``, and capture cycles
      - No constraint mode times them.
    * - Testbench cases outside the sign-off's list
-     - Backpressure on the Stokes stream, a deferred matrix used by the next
-       map and the detector schedule after faults run only in the longer
-       testbench runs. Three mutants survive, and none of them changes a
-       value at the ports.
+     - A deferred matrix used by the next map, a second map from the held
+       pixel, a whole frame after ``rst_n`` and the detector schedule after
+       faults run only in the longer testbench runs. In the default mutant
+       draw three mutants survive, and none of them changes a value at the
+       ports; the survivors of six more draws are listed in
+       runs/017-testbench-draws.rst with their reasons.
