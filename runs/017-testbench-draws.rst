@@ -95,6 +95,34 @@ final, and their first figures are kept as they came.
      - commit 80fac6c, first draw
      - 24
      - 17
+   * - 4, held out
+     - pda, pda_eco1
+     - after, commit 18cf68c, survivors rerun
+     - 29
+     - 19
+   * - 5, held out
+     - pda
+     - after, commit 18cf68c, survivors rerun
+     - 27
+     - 19
+   * - 5, held out
+     - pda_eco1
+     - after, commit 18cf68c, survivors rerun
+     - 27
+     - 19
+   * - 6, held out
+     - pda, pda_eco1
+     - after, commit 18cf68c, survivors rerun
+     - 25
+     - 19
+
+The "after" figures of seeds 4 to 6 are not new draws: each draw's mutated
+testbench was built again with the final testbench (commit 18cf68c) and
+every survivor of its first draw was run through the list again, with the
+draw's own command lines. The mutants that the first draw caught were not
+run again. Seed 6 stays under the bar of 26 with 25 of 30: of its five
+survivors over all modules, two are caught only by ``make bench-long``, one
+needs 64 maps, and two change no value at the ports (argued).
 
 The held-out draws ran at commit 80fac6c, which holds every test of the
 sections below but one: a guard that fails the workload when its timed read
@@ -142,8 +170,19 @@ sha256 1080b502..., release 1.1 238c7af0..., the grade a95cddd0...):
      - 0.338%, 0.433%
      - 0.334%, 0.420%
 
+``make signoff SIGNOFF_FLAGS=--release`` then passed from a clean checkout
+of commit 9092881, which adds only documents and the record of those
+figures, in 53 minutes with the same three final DEFs and the own checks
+passing (7, 7 and 8):
+
+.. code-block:: text
+
+   SIGNOFF PASS pda: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pda_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pda_100: 31 passed; not applicable: rebuilt, levels, faults
+
 Gate simulation of the new testbench passed on every synthesized and final
-netlist. The default draw's three survivors are release 1.0's
+netlist in both runs. The default draw's three survivors are release 1.0's
 (runs/006-signoff-pass.rst). Power and IR drop fell by about 2% because the
 workload now pauses the tracker's case loop for its timed status reads and
 stalls the Stokes stream twice; the timing, area and layout figures are
