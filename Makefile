@@ -5,7 +5,7 @@ include tools/pnr.mk
 
 OPENROAD ?= openroad
 LAYOUT := $(BUILD)/pda
-# A speed grade's own settings, where the grade's make call names them
+# A speed grade's or a derivative's own settings, where its make call names them
 GRADE_SETTINGS ?=
 # A released layout whose pins the grade takes over
 PIN_REFERENCE ?=
@@ -97,14 +97,18 @@ $(FINAL)/$(DESIGN_TOP).gds: $(FINAL)/$(DESIGN_TOP).def scripts/merge_gds.py
 
 # Every check of sign-off on the finished block
 SIGNOFF_LOG := $(BUILD)/signoff-pda.log
-SIGNOFF_CORES ?= 5
+SIGNOFF_CORES ?= 4
 # Extra options of the sign-off command, such as --record or --release
 SIGNOFF_FLAGS ?=
 
-# Release 1.0, the ECO of release 1.1 and the 100 MHz grade side by side, each on a third of the cores
+# Release 1.0, the ECO of release 1.1, the 100 MHz grade and the four-lane derivative side by side, each on a quarter
+# of the cores, and then the released final layouts against their recorded checksums
 # Each one's lines are shown once it ends, and every one runs to its end whatever the others give.
 signoff:
-	@$(MAKE) --no-print-directory -j3 -k --output-sync=target signoff-release eco-signoff grade-signoff
+	@status=0; \
+	$(MAKE) --no-print-directory -j4 -k --output-sync=target signoff-release eco-signoff grade-signoff lanes4-signoff || status=1; \
+	$(MAKE) --no-print-directory check-released || status=1; \
+	exit $$status
 
 signoff-release: final gds views
 	@echo "signoff: release 1.0, log in $(SIGNOFF_LOG)"
@@ -112,6 +116,31 @@ signoff-release: final gds views
 		echo "signoff: the project's own checks on the final layout"; \
 		$(MAKE) --no-print-directory own-checks || status=1; \
 		exit $$status
+
+# Final DEFs of the released layouts, which a change to a shared flow script must leave byte-equal
+RELEASED_DEFS := 1080b502158e9aad333072aea181cd0c77bc01c59c0c1e5a6b68106afc33edcf:$(BUILD)/pda/final/$(DESIGN_TOP).def \
+	238c7af06e062a380a50d6321176245d0d8ddd8e38d652cbf7c99a184f9f6acc:$(BUILD)/pda_eco1/final/$(DESIGN_TOP).def \
+	a95cddd053fe09a1f99a15debd489618e37a53de3ed0b4c404f626d1e7c69a7c:$(BUILD)/pda_100/final/$(DESIGN_TOP).def
+
+.PHONY: check-released check-released-fails
+
+check-released:
+	@failed=0; \
+	for entry in $(RELEASED_DEFS); do \
+		sum=$${entry%%:*}; def=$${entry#*:}; \
+		if [ ! -f $$def ]; then echo "released: $$def is missing"; failed=1; continue; fi; \
+		actual=$$(sha256sum $$def | cut -c1-64); \
+		if [ "$$actual" = "$$sum" ]; then echo "released: $$def sha256 $$(echo $$sum | cut -c1-8)... as released"; \
+		else echo "released: $$def sha256 $$(echo $$actual | cut -c1-8)..., released $$(echo $$sum | cut -c1-8)... FAIL"; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ] && echo "RELEASED PASS: every released final DEF is byte-equal" || { echo "RELEASED FAIL"; exit 1; }
+
+# Release 1.0's checksum against the derivative's final DEF must fail
+check-released-fails:
+	@$(MAKE) --no-print-directory check-released \
+		RELEASED_DEFS=1080b502158e9aad333072aea181cd0c77bc01c59c0c1e5a6b68106afc33edcf:$(BUILD)/pda_lanes4/final/$(DESIGN_TOP).def \
+		>$(BUILD)/check_released_fails.log 2>&1 && { cat $(BUILD)/check_released_fails.log; echo "check-released-fails: passed"; exit 1; }; \
+		grep -h "FAIL" $(BUILD)/check_released_fails.log; echo "check-released-fails: fails as it must"
 
 # The project's own checks on the final layout, which the sign-off command does not make
 OWN_CHECKS := check-floorplan check-slices check-scan check-x check-tm2 report-clocks read-views
@@ -211,3 +240,14 @@ include mk/bench.mk
 include mk/ci.mk
 include mk/eco.mk
 include mk/grade.mk
+include mk/lanes4.mk
+
+# The lane count that make passes to synthesis and the checks must be the default in the top's RTL, which the
+# sign-off command reads without overrides
+LANES_DEFAULT = $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\)$$/\1/p' $(filter %/$(DESIGN_TOP).sv,$(RTL_FILES)))
+
+.PHONY: lanes-guard
+
+lanes-guard:
+	@[ "$(LANES_DEFAULT)" = "$(LANES)" ] || \
+		{ echo "lanes: make's lane count $(LANES) differs from the default $(or $(LANES_DEFAULT),none) of $(filter %/$(DESIGN_TOP).sv,$(RTL_FILES))"; exit 1; }

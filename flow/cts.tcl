@@ -33,10 +33,32 @@ report_clock_tree_figures
 # The lag window is left out while they are compared.
 set clock_tree_built 1
 set_clock_latency -source 0 [get_clocks axi_clk]
+set delays {}
 set port [[block] findBTerm axi_clk]
 set port_box [[lindex [$port getBPins] 0] getBBox]
 set port_location [list [microns [$port_box xMin]] [microns [expr {[$port_box yMin] - [dbu 10]}]]]
-set delays {}
+
+# Split the port's loads in two where the tree builder left more on it than Liberty allows a driver
+# The chain below inserts each buffer ahead of all of the port's loads, so its last buffer would drive them all.
+set port_loads [lmap iterm [[$port getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $port_loads] > $clock_fanout} {
+  set half [expr {([llength $port_loads] + 1) / 2}]
+  foreach part [list [lrange $port_loads 0 [expr {$half - 1}]] [lrange $port_loads $half end]] {
+    set x 0
+    set y 0
+    foreach iterm $part {
+      lassign [$iterm getAvgXY] - load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    set pins [lmap iterm $part {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    lappend delays [insert_buffer -buffer_cell $clock_balance_buffer -load_pins $pins -buffer_name axi_clock_split \
+      -net_name axi_clock_split -location [list [microns [expr {$x / [llength $part]}]] [microns [expr {$y / [llength $part]}]]]]
+  }
+  puts "cts: [llength $port_loads] loads on the axi_clk port split between two buffers"
+}
+
+# Add buffers at the port until the trees end together
 while {1} {
   estimate_parasitics -placement
   set lag [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]

@@ -33,6 +33,7 @@ repair_timing -setup
 # Legalize within the slice regions
 detailed_placement -max_displacement $max_displacement
 improve_placement
+keep_in_west_strip
 detailed_placement
 check_placement -verbose
 

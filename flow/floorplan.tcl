@@ -155,8 +155,9 @@ proc unit_area {patterns} {
 # The register file takes the north-west corner and the pixel input the south-west, by their pins.
 # The lanes' matrix shadows count with the register file, because placement keeps them by the matrix
 # registers that load them. Left out, they pushed the register file down the corridor beside u_ref0.
+# At four lanes, lanes 2 and 3 stand under gen_upper.
 set strip_usable [expr {$west_x - $side_halo - $core_llx}]
-set axi_area [unit_area {^u_axi\. ^u_ctrl\. ^u_core_reset\. ^u_axi_reset\. ^u_accum\.u_lane_[0-9]+\.coef_q}]
+set axi_area [unit_area {^u_axi\. ^u_ctrl\. ^u_core_reset\. ^u_axi_reset\. ^u_accum\.(gen_upper\.)?u_lane_[0-9]+\.coef_q}]
 set pixel_area [unit_area {^u_accum\.u_pix_in\. ^u_accum\.u_bin_accum\.}]
 set tracker_area [unit_area {^u_tracker\.}]
 set strip_area [expr {$axi_area + $pixel_area + $tracker_area}]
@@ -188,7 +189,7 @@ puts [format "floorplan: tracker %.0f um2 between %.2f and %.2f um, %.0f%% of th
 set channel_top [expr {$channel_ury - $bank_halo}]
 
 # Estimate the channel's fill from the units that the plan puts there
-set channel_area [unit_area {^u_accum\.u_cap[0-9] ^u_accum\.u_bank_rmw\. ^u_accum\.u_lane_ ^u_accum\.u_demod_ctrl\.}]
+set channel_area [unit_area {^u_accum\.u_cap[0-9] ^u_accum\.u_bank_rmw\. ^u_accum\.(gen_upper\.)?u_lane_ ^u_accum\.u_demod_ctrl\.}]
 puts [format "floorplan: channel %.0f um2 of cells, %.0f%% of its area" $channel_area \
   [expr {100 * $channel_area / (($bank_east_edge - $west_x) * ($channel_top - $channel_lly - $bank_halo))}]]
 
@@ -221,7 +222,16 @@ foreach index {0 1} {
   set box [$ref($index) getBBox]
   set x0 [expr {[microns [$box xMax]] + $side_halo}]
   create_blockage -region [list $x0 [expr {[microns [$box yMin]] - $ref_halo}] [expr {$x0 + $corridor_guide_width}] \
-    [expr {[microns [$box yMax]] + $ref_halo}]] -max_density $guide_density
+    [expr {[microns [$box yMax]] + $ref_halo}]] -max_density $corridor_guide_density
+}
+
+# Keep the channel's west mouth clear, where a configuration asks for it
+# The tracker's last PE columns and the minimum's first level stand at the west strip's edge, and their cells
+# otherwise spread into the channel beside the banks' west ends.
+if {$mouth_keepout_width > 0} {
+  create_blockage -region [list $west_x [expr {$channel_lly + $bank_halo}] [expr {$west_x + $mouth_keepout_width}] \
+    [expr {$channel_ury - $bank_halo}]]
+  puts [format "floorplan: channel's west mouth kept clear for %.2f um" $mouth_keepout_width]
 }
 
 # Cut the rows under the macros and their side spacing

@@ -8,5 +8,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 global_placement -timing_driven -virtual_cts -density $place_density -random_seed $place_seed
 run_hook after_global_placement
 
+keep_in_west_strip
+
 report_placed_timing "after global placement"
 save_stage global

@@ -64,6 +64,9 @@ set macro_well_spacing 3.2
 # Cell density, in percent, that global placement keeps beside the reference macros and along the PE array's edges
 set guide_density 40
 set corridor_guide_width 28.8
+set corridor_guide_density $guide_density
+# Width of the channel's west end that a configuration keeps clear of cells
+set mouth_keepout_width 0
 
 # Pins
 set pin_layer_horizontal Metal3
@@ -128,6 +131,8 @@ set port_register_gap 60.0
 set port_register_fill 0.5
 
 # Global placement
+# Cells that a configuration keeps inside the west strip, after global placement and again after its improvement
+set strip_cell_pattern {}
 # The west strip fills to about 60% once repaired, and the floorplan sizes its bands around this target.
 # At 0.62 global placement had no room to keep each unit in its band and split the tracker across u_ref1.
 set place_density 0.70

@@ -109,6 +109,31 @@ proc macros_of {master_name} {
   return $found
 }
 
+# Move the cells that a configuration keeps in the west strip back to its edge, wherever placement left them in the
+# channel
+# The legalizer then finds each one a site inside the strip, since the channel's mouth is kept clear.
+proc keep_in_west_strip {} {
+  if {$::strip_cell_pattern eq ""} {
+    return
+  }
+  uplevel #0 [list source $::build_dir/floorplan_regions.tcl]
+  set strip_edge [dbu [lindex $::plan_region(west) 2]]
+  set east_edge [dbu [lindex $::plan_region(east) 0]]
+  set moved 0
+  foreach inst [[block] getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] ||
+        ![regexp $::strip_cell_pattern [string map {\\ {}} [$inst getName]]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > $strip_edge && [$box xMin] < $east_edge} {
+      $inst setLocation [expr {$strip_edge - [$box getDX]}] [$box yMin]
+      incr moved
+    }
+  }
+  puts "placement: $moved cells moved back inside the west strip"
+}
+
 # Report setup slack, which the slow corner sets
 proc report_placed_timing {label} {
   estimate_parasitics -placement

@@ -18,8 +18,10 @@ if {$view eq "lef"} {
 
 # Copy the constraints without their port drivers
 # A timing model would count the clock port's driver into every arc and so hide hold at the chip.
-foreach name [list [file tail $sdc_file] common.sdc] {
-  set in [open [file join [file dirname $sdc_file] $name]]
+# Every file of the folder is copied, since one mode's file may source another's.
+foreach path [glob -directory [file dirname $sdc_file] *.sdc] {
+  set name [file tail $path]
+  set in [open $path]
   set text [regsub -all -line {^set_driving_cell .*$} [read $in] ""]
   close $in
   set out [open $view_dir/$name w]

@@ -7,15 +7,17 @@ CI_DEF := $(LAYOUT)/stitch.def
 
 # Steps, each a make target of its own
 CI_STEPS := ci-model ci-flow ci-lec ci-early check-floorplan check-floorplan-fails \
-	check-scan check-scan-fails check-slices check-slices-fails check-x check-x-fails check-tm2-fails bench-long
+	check-scan check-scan-fails check-slices check-slices-fails check-x check-x-fails check-tm2-fails bench-long \
+	lanes4-guard-fails lanes4-ci-flow lanes4-lec lanes4-early lanes4-floorplan-fails
 
 .PHONY: ci ci-model ci-lec ci-early ci-signoff
 
 # Run every step, then the sign-off's function checks, and report the count
-# The patched copy of release 1.1 is made first, because the steps and the background checks both read it.
+# The patched copies of release 1.1 and of the four-lane derivative are made first, because the steps and the
+# background checks both read them.
 ci:
 	@mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory eco-src
+	@$(MAKE) --no-print-directory eco-src lanes4-src
 	@echo "ci: sign-off function checks started in the background, log $(CI_DIR)/signoff.log"
 	@( $(MAKE) --no-print-directory ci-signoff >$(CI_DIR)/signoff.log 2>&1; echo $$? >$(CI_DIR)/signoff.status ) & \
 	passed=0; failed=0; missed=""; \
@@ -45,13 +47,14 @@ ci-model: eco-src
 	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
 
 # Lock, design, testbench and coverage of release 1.0, the same with mutants for the patched RTL of release 1.1,
-# and lock, design and testbench of the 100 MHz grade, by the sign-off command
-# The patched RTL differs from release 1.0's in the AXI slave alone, so its mutants cover both, and the grade
-# runs that RTL at its own clock. The three run side by side, the mutants on most of the threads.
+# and lock, design and testbench of the 100 MHz grade and of the four-lane derivative, by the sign-off command
+# The patched RTL differs from release 1.0's in the AXI slave alone, so its mutants cover both, the grade runs
+# that RTL at its own clock, and the derivative at four lanes. The four run side by side, the mutants on most of
+# the threads.
 CI_CONFIGURATIONS := pda:lock,design,bench,coverage:2 pda_eco1:lock,design,bench,coverage,mutants:$(CI_SIGNOFF_THREADS) \
-	pda_100:lock,design,bench:2
+	pda_100:lock,design,bench:1 pda_lanes4:lock,design,bench:1
 
-ci-signoff: eco-src
+ci-signoff: eco-src lanes4-src
 	@for entry in $(CI_CONFIGURATIONS); do \
 		name=$${entry%%:*}; rest=$${entry#*:}; checks=$${rest%%:*}; threads=$${rest##*:}; \
 		( env -u SCAN_EN_FREE signoff run signoff/$$name.toml --only $$checks -j $$threads --out $(CI_DIR)/signoff-$$name \
@@ -72,5 +75,7 @@ ci-lec: $(CI_DEF)
 	$(MAKE) --no-print-directory lec NETLIST=$(CI_DIR)/placed/netlist.v
 
 # Constraints and taps of the placed design, by the sign-off command
+EARLY_CONFIG ?= signoff/pda.toml
+
 ci-early: $(CI_DEF)
-	env -u SCAN_EN_FREE signoff run signoff/pda.toml --early $(CI_DEF) --out $(CI_DIR)/early
+	env -u SCAN_EN_FREE signoff run $(EARLY_CONFIG) --early $(CI_DEF) --out $(CI_DIR)/early
