@@ -27,7 +27,7 @@ SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
 
 .PHONY: check-scan check-scan-fails check-x check-x-fails check-slices check-slices-fails check-tm2 check-tm2-fails \
-	report-clocks report-clocks-fails report-clocks-slew-fails
+	report-clocks report-clocks-fails report-clocks-slew-fails report-clocks-tree-fails
 
 # Run a check into its log, show its progress lines, and fail unless it exits 0 with its PASS line
 # $(1) prefix of the progress lines, $(2) log, $(3) command
@@ -77,7 +77,7 @@ check-scan-fails: $(SCAN_DEF)
 # Reset the RTL with the kit's models in four states, and watch the control outputs
 x_files = { printf '%s\n' $(SIM_MODELS) $(1) tests/reset_x_tb.sv >$(2); }
 
-check-x:
+check-x: lanes-guard
 	$(call run_check,x_check,$(CHECKS)/x/sim.log,$(call x_files,$(RTL_FILES),$(CHECKS)/x/files.f) && \
 		$(call sim_run,$(CHECKS)/x/files.f,reset_x_tb,LANES=$(LANES)))
 
@@ -93,7 +93,7 @@ check-x-fails:
 # Sliced registers inside their regions and in bit order
 slice_check = SLICE_DEF=$(1) LANES=$(LANES) $(OPENROAD) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_slices.tcl
 
-check-slices: $(SLICE_DEF)
+check-slices: lanes-guard $(SLICE_DEF)
 	$(call run_check,slices,$(CHECKS)/slices/check.log,$(call slice_check,$(SLICE_DEF)))
 
 # A PE register moved out of its column, and two bits of a PE swapped with their regions, must each fail
@@ -145,6 +145,18 @@ report-clocks-slew-fails: $(CLOCK_DEF)
 		{ tail -20 $(SLOW_LEAF)/slow_clock_leaf.log; exit 1; }
 	@grep -h "^slow_clock_leaf: " $(SLOW_LEAF)/slow_clock_leaf.log
 	$(call expect_failure,report-clocks-slew-fails,$(SLOW_LEAF)/report.log,$(call clock_report,$(SLOW_LEAF)/slow_clock_leaf.def,$(SLOW_LEAF)),^clocks: func [a-z]* slew [0-9.]* ns at u_accum.u_cap0.)
+
+# Release 1.0's layout under the derivative's constraints must fail on a tree pin, since its axi_clk balancing chain
+# ends in a sg13g2_buf_2 that drives five sg13g2_buf_8 (about 0.30 ns at the slow corner)
+# The DEF is read as it stands, so that the check never starts a layout stage.
+RELEASE_CLOCK_DEF ?= $(BUILD)/pda/final/$(DESIGN_TOP).def
+
+report-clocks-tree-fails: CLOCK_SDC = $(LANES4_SDC)
+report-clocks-tree-fails: CLOCK_SHIFT_SDC = $(LANES4_SHIFT_SDC)
+
+report-clocks-tree-fails:
+	@[ -f $(RELEASE_CLOCK_DEF) ] || { echo "report-clocks-tree-fails: no release 1.0 layout at $(RELEASE_CLOCK_DEF)"; exit 1; }
+	$(call expect_failure,report-clocks-tree-fails,$(CHECKS)/clocks_tree_fails/report.log,$(call clock_report,$(RELEASE_CLOCK_DEF),$(CHECKS)/clocks_tree_fails),^clocks: func slow slew 0\.[0-9]* ns at tree pin clkbuf_[a-z0-9_]*_axi_clk/A$$)
 
 # Footprint of a layout's LEF against release 1.0's, supply pins included
 # The LEF files are read as they stand, so that the check never starts a layout or view stage.

@@ -267,6 +267,19 @@ foreach {name box} $regions {
       [expr {100 * $region_density_limit}]]
 }
 
+# Check that the cells that a configuration keeps in the west strip stay out of the channel
+if {$strip_cell_pattern ne ""} {
+  set strays {}
+  foreach inst $logic {
+    if {[regexp $strip_cell_pattern [string map {\\ {}} [$inst getName]]] && [overlap [box_of $inst] [lindex $regions 1]] > 0} {
+      lappend strays [$inst getName]
+    }
+  }
+  verdict strip_cells [expr {[llength $strays] == 0}] [expr {[llength $strays] ?
+    "[llength $strays] cells matching $strip_cell_pattern in the channel, such as [lindex $strays 0]" :
+    "no cell matching $strip_cell_pattern in the channel"}]
+}
+
 # Read the specification's layer limits
 set limits [open [file join [file dirname [info script]] .. signoff pda.limits.toml]]
 set limits_text [read $limits]

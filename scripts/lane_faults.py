@@ -14,7 +14,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import pda_model as model
 
-LANES = 2
+LANE_COUNTS = (2, 4)
 ROWS = 9
 WIDTH = 33
 FIRST_ADDER_ROW = 2
@@ -29,6 +29,7 @@ UPPER_COLUMNS = range(20, 31)
 U = np.uint64
 MASK33 = U((1 << WIDTH) - 1)
 MASK42 = U((1 << 42) - 1)
+SIGN42 = U(1 << 41)
 MASK44 = U((1 << 44) - 1)
 MASK28 = U((1 << 28) - 1)
 
@@ -101,6 +102,10 @@ def signed42(product):
     return np.where(value >= (1 << 41), value - (1 << 42), value)
 
 
+def extend44(product):
+    return ((product ^ SIGN42) - SIGN42) & MASK44
+
+
 def lane_products(sums, coefficients, inject=None):
     low_fields, high_fields = half_fields(coefficients)
     halves = []
@@ -120,18 +125,31 @@ def stokes_words(totals):
     return np.where(rounded >> U(27), rounded | U(0xF0000000), rounded)
 
 
-# Operands of one map: each lane takes banks l and l + 2 with their matrix columns
+# Banks of each lane as accum wires them, bank l + lanes x s for source s
+def lane_banks(lanes):
+    return [[lane + lanes * source for source in range(4 // lanes)] for lane in range(lanes)]
+
+
+def mapping_line(lanes):
+    names = []
+    for lane, banks in enumerate(lane_banks(lanes)):
+        label = "bank %d" % banks[0] if len(banks) == 1 else "banks " + " and ".join(str(k) for k in banks)
+        names.append("lane %d %s%s" % (lane, "reads " if lane == 0 else "", label))
+    return "lanes: %d, %s" % (lanes, ", ".join(names))
+
+
+# Operands of one map: each lane takes its banks with their matrix columns
 
 class MapOperands:
 
-    def __init__(self, name, matrix, banks):
+    def __init__(self, name, matrix, banks, lanes):
         self.name = name
         self.matrix = matrix
         self.banks = banks
+        self.lanes = lanes
         self.sums = []
         self.coefficients = []
-        for lane in range(LANES):
-            banks_of_lane = [lane + LANES * source for source in range(4 // LANES)]
+        for banks_of_lane in lane_banks(lanes):
             sums = np.array([[banks[k]] * 4 for k in banks_of_lane], dtype=U)
             coefficients = np.array([[[matrix[t][k] & 0x3FFFF] * model.BIN_COUNT for t in range(4)]
                                      for k in banks_of_lane], dtype=U)
@@ -139,11 +157,15 @@ class MapOperands:
             self.coefficients.append(coefficients.reshape(-1))
 
     def shape(self):
-        return (4 // LANES, 4, model.BIN_COUNT)
+        return (4 // self.lanes, 4, model.BIN_COUNT)
 
-    def totals(self, products):
-        parts = [signed42(product).reshape(self.shape()).sum(axis=0) for product in products]
-        return sum(parts)
+    def parts(self, product):
+        return extend44(product).reshape(self.shape())
+
+    # Add the lanes' products of each step, then a value's two steps at two lanes, in 44 bits as demod_sum does
+    def totals(self, parts):
+        step_sums = sum(parts) & MASK44
+        return step_sums.sum(axis=0) & MASK44
 
 
 def model_words(operands):
@@ -264,9 +286,9 @@ def read_bank_sums(path):
 
 # Fault list: every full adder's sum and carry output stuck at 0 and at 1
 
-def fault_list():
+def fault_list(lanes):
     faults = []
-    for lane in range(LANES):
+    for lane in range(lanes):
         for half in range(2):
             for row in range(FIRST_ADDER_ROW, ROWS):
                 for column in range(WIDTH):
@@ -348,18 +370,18 @@ def observable(fault):
 
 # Detection of every fault by one map
 def detect(operands, faults, progress=True):
-    products = [lane_products(operands.sums[lane], operands.coefficients[lane]) for lane in range(LANES)]
-    lane_totals = [operands.totals([product]) for product in products]
-    words = stokes_words(sum(lane_totals))
+    products = [lane_products(operands.sums[lane], operands.coefficients[lane]) for lane in range(operands.lanes)]
+    parts = [operands.parts(product) for product in products]
+    words = stokes_words(operands.totals(parts))
 
     caught = {}
     started = time.time()
-    for lane in range(LANES):
+    for lane in range(operands.lanes):
         low_fields, high_fields = half_fields(operands.coefficients[lane])
         rows = [partial_rows(operands.sums[lane], fields, half == 1) for half, fields in enumerate((low_fields, high_fields))]
         states = [reduce_states(rows[half]) for half in range(2)]
         halves = [reduce_rows(rows[half]) for half in range(2)]
-        other = sum(lane_totals) - lane_totals[lane]
+        others = parts[:lane] + parts[lane + 1:]
         for fault in faults:
             if fault[0] != lane:
                 continue
@@ -369,7 +391,7 @@ def detect(operands, faults, progress=True):
                 caught[fault] = False
                 continue
             product = join(faulty, halves[1]) if half == 0 else join(halves[0], faulty)
-            changed = stokes_words(other + operands.totals([product]))
+            changed = stokes_words(operands.totals(others + [operands.parts(product)]))
             caught[fault] = not np.array_equal(changed, words)
         if progress:
             log("  %s: lane %d simulated, %.1f s" % (operands.name, lane, time.time() - started))
@@ -390,11 +412,11 @@ def check_array(rng, inject):
 
 
 def check_map(operands, inject):
-    products = []
-    for lane in range(LANES):
+    parts = []
+    for lane in range(operands.lanes):
         fault = inject[1:] if inject is not None and inject[0] == lane else None
-        products.append(lane_products(operands.sums[lane], operands.coefficients[lane], fault))
-    words = stokes_words(operands.totals(products))
+        parts.append(operands.parts(lane_products(operands.sums[lane], operands.coefficients[lane], fault)))
+    words = stokes_words(operands.totals(parts))
     expected = model_words(operands)
     return int((words != expected).sum())
 
@@ -410,7 +432,7 @@ def count_escapes(faults, caught, keep):
     return sum(not caught[fault] for fault in group), len(group)
 
 
-def report(name, frames, faults, caught, shown_any, shown_here):
+def report(name, frames, lanes, faults, caught, shown_any, shown_here):
     upper = lambda fault: fault[3] in UPPER_COLUMNS
     log("%s: escapes %s of all faults" % (name, share(*count_escapes(faults, caught, lambda f: True))))
     log("%s: escapes %s of the faults that some sums can show" % (
@@ -428,7 +450,9 @@ def report(name, frames, faults, caught, shown_any, shown_here):
                 share(*count_escapes(faults, caught, lambda f: f[1] == half and f[4] == output))))
 
     # Tabulate escapes by column
-    log("%s: escapes by column, 28 faults a cell (2 lanes x 7 rows x stuck at 0 and 1);" % name)
+    adder_rows = ROWS - FIRST_ADDER_ROW
+    log("%s: escapes by column, %d faults a cell (%d lanes x %d rows x stuck at 0 and 1);" % (
+        name, 2 * lanes * adder_rows, lanes, adder_rows))
     log("  'beyond N' escapes no sum of N = %d frames can show, 'never' escapes no sum at all can show" % frames)
     log("  column  low sum  low carry  high sum  high carry    all  beyond N  never")
     for column in range(WIDTH):
@@ -471,13 +495,20 @@ def main():
     parser.add_argument("--full", action="store_true", help="add bench-full's map at N = 16")
     parser.add_argument("--exhaustive", action="store_true", help="take every sum up to 2 x 256 x 4095 for the reach at N = 2")
     parser.add_argument("--inject", type=parse_fault, help="lane,half,row,column,output,value forced in the checked array")
+    parser.add_argument("--lanes", type=int, default=2, help="lane count of the RTL, 2 or 4")
     arguments = parser.parse_args()
+    lanes = arguments.lanes
+    if lanes not in LANE_COUNTS:
+        parser.error("--lanes %d: the RTL builds 2 or 4 lanes" % lanes)
+    if arguments.inject is not None and not 0 <= arguments.inject[0] < lanes:
+        parser.error("--inject: lane %d does not exist at %d lanes" % (arguments.inject[0], lanes))
     rng = np.random.default_rng(20261226)
+    log(mapping_line(lanes))
 
-    faults = fault_list()
+    faults = fault_list(lanes)
     log("fault list: every full adder of demod_lane's carry-save arrays, sum and carry outputs stuck at 0 and at 1")
     log("  %d lanes x 2 halves (low unsigned, high signed) x %d adder rows (rows 2 to 8 added) x %d columns"
-        " x 2 outputs x 2 values = %d faults" % (LANES, ROWS - FIRST_ADDER_ROW, WIDTH, len(faults)))
+        " x 2 outputs x 2 values = %d faults" % (lanes, ROWS - FIRST_ADDER_ROW, WIDTH, len(faults)))
     log("  a full adder's column is the bit of its inputs; its carry drives bit column + 1 of the carry word")
     log("  a fault is caught by a map when some Stokes word of that map differs from the fault-free word")
 
@@ -499,12 +530,12 @@ def main():
     else:
         log("workload: drawing the fill of 8 frames from the pixel stream of seed 1, tracker draws left out")
         banks = designed_banks(case_sums, 2, PixelStream(1), False)
-    maps.append((MapOperands("workload", matrix, banks), 2))
+    maps.append((MapOperands("workload", matrix, banks, lanes), 2))
     if arguments.full:
         matrix, case_sums, _ = cases[11]
         log("bench-full: drawing the high fill of 64 frames from the pixel stream of seed 8")
         banks = designed_banks(case_sums, 16, PixelStream(8), True)
-        maps.append((MapOperands("bench-full", matrix, banks), 16))
+        maps.append((MapOperands("bench-full", matrix, banks, lanes), 16))
     for operands, frames in maps:
         high = max(max(bank) for bank in operands.banks)
         low = min(min(bank) for bank in operands.banks)
@@ -542,7 +573,7 @@ def main():
         log("%s: simulating %d faults" % (operands.name, len(faults)))
         caught = detect(operands, faults)
         shown_here = {fault: activated(reach[frames], fault) and observable(fault) for fault in faults}
-        report(operands.name, frames, faults, caught, shown_any, shown_here)
+        report(operands.name, frames, lanes, faults, caught, shown_any, shown_here)
         for fault in faults:
             caught_by_any[fault] |= caught[fault]
 

@@ -35,6 +35,16 @@ foreach corner $slew_corners {
 puts "clocks: reading $def_file"
 read_def $def_file
 puts "clocks: $mode mode, constraints from $sdc"
+
+# Record every clock path transition that the constraints set, and pass the command on
+set clock_path_limits {}
+rename ::set_max_transition ::sdc_set_max_transition
+proc ::set_max_transition {args} {
+  uplevel 1 [list ::sdc_set_max_transition {*}$args]
+  if {"-clock_path" in $args} {
+    lappend ::clock_path_limits [lindex [lsearch -all -inline -not -regexp $args {^-(clock_path|data_path|rise|fall)$}] 0]
+  }
+}
 read_sdc $sdc
 source $rc_file
 
@@ -84,7 +94,7 @@ foreach pin [get_pins -hierarchical *] {
 puts "clocks: $mode mode, [llength $clock_pins] pins on the clock nets"
 
 # Mark the clock pins of registers, memories and clock gates, which the slew limit binds
-# The tree's own buffer pins are measured too. Their only limit is Liberty's, which sign-off holds.
+# The tree's other pins are measured too, and held to a limit only where the constraints set a clock path transition.
 set sink_set [dict create]
 set gate_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*" *] -filter "name == CLK"]
 foreach pin [concat [all_registers -clock_pins] $gate_clocks] {
@@ -92,9 +102,25 @@ foreach pin [concat [all_registers -clock_pins] $gate_clocks] {
 }
 puts "clocks: $mode mode, [dict size $sink_set] of them clock registers, memories and clock gates"
 
-# Read the worst slew, rising or falling, at every clock pin and corner
+# Choose the limits and the pins that they bind
 # Sign-off limits the slew at registers' clock pins to 150 ps at the typical corner. Here it binds at every corner.
-set slew_limit 0.150
+# A clock path transition in the constraints binds every pin of both trees, the smallest where several are set.
+set sink_limit 0.150
+set tree_limit {}
+if {[llength $clock_path_limits]} {
+  set tree_limit [tcl::mathfunc::min {*}$clock_path_limits]
+  set sink_limit [expr {min($sink_limit, $tree_limit)}]
+  set rule [format "%.3f ns at every pin of both trees, the constraints' clock path transition" $tree_limit]
+  if {$sink_limit < $tree_limit} {
+    append rule [format ", and %.3f ns at register, memory and clock gate clock pins" $sink_limit]
+  }
+} else {
+  set rule [format "%.3f ns at register, memory and clock gate clock pins alone,\
+    as the constraints set no clock path transition" $sink_limit]
+}
+puts "clocks: $mode mode, slews held within $rule"
+
+# Read the worst slew, rising or falling, at every clock pin and corner
 set slew_rows {}
 set slew_failures {}
 foreach corner $slew_corners {
@@ -114,25 +140,38 @@ foreach corner $slew_corners {
     }
   }
   set slews [lsort -real -decreasing -index 0 $slews]
+
+  # List the held pins over their limit, worst first, and any pin without a slew
+  set worst none
+  set worst_pin -
   set tree_worst none
   set tree_worst_pin -
-  foreach item $slews {
-    if {![dict exists $sink_set [lindex $item 1]]} {
-      lassign $item tree_worst tree_worst_pin
-      set tree_worst [format %.3f $tree_worst]
-      break
-    }
-  }
-  set slews [lmap item $slews {expr {[dict exists $sink_set [lindex $item 1]] ? $item : [continue]}}]
-
-  # List the clock pins over the limit, worst first, and any pin without a slew
+  set held 0
   set problems {}
   foreach item $slews {
     lassign $item slew pin
-    if {$slew <= $slew_limit} {
-      break
+    if {[dict exists $sink_set $pin]} {
+      if {$worst eq "none"} {
+        set worst [format %.3f $slew]
+        set worst_pin $pin
+      }
+      set limit $sink_limit
+      set place $pin
+    } else {
+      if {$tree_worst eq "none"} {
+        set tree_worst [format %.3f $slew]
+        set tree_worst_pin $pin
+      }
+      if {$tree_limit eq ""} {
+        continue
+      }
+      set limit $tree_limit
+      set place "tree pin $pin"
     }
-    lappend problems [format "slew %.3f ns at %s" $slew $pin]
+    incr held
+    if {$slew > $limit} {
+      lappend problems [format "slew %.3f ns at %s" $slew $place]
+    }
   }
   set over [llength $problems]
   foreach pin $unread {
@@ -145,22 +184,17 @@ foreach corner $slew_corners {
     puts "clocks: $mode $corner and [expr {[llength $problems] - 20}] more pins"
   }
 
-  set passed [expr {[llength $problems] == 0 && [llength $slews] > 0}]
+  set passed [expr {[llength $problems] == 0 && $worst ne "none"}]
   if {!$passed} {
     lappend slew_failures "$mode $corner"
   }
-  set worst none
-  set worst_pin -
-  if {[llength $slews]} {
-    lassign [lindex $slews 0] worst worst_pin
-    set worst [format %.3f $worst]
-  }
-  lappend slew_rows [format "clocks: %-6s %-6s %6d %6d %6d %8s  %-7s %-40s %8s  %s" $mode $corner [llength $slews] $over \
+  lappend slew_rows [format "clocks: %-6s %-6s %6d %6d %6d %8s  %-7s %-40s %8s  %s" $mode $corner $held $over \
     [llength $unread] $worst [expr {$passed ? "PASS" : "FAIL"}] $worst_pin $tree_worst $tree_worst_pin]
 }
 
-# Tabulate the clock pins' slews against the limit, and the worst pin of the tree's buffers beside them
-puts [format "clocks: %-6s %-6s %6s %6s %6s %8s  %-7s %-40s %8s  %s" mode corner sinks over unread worst verdict \
+# Tabulate the held pins against their limits, with the worst clock pin and the worst other pin of the tree
+puts [format "clocks: %-6s %-6s %6s %6s %6s %8s  %-7s %-40s %8s  %s" mode corner \
+  [expr {$tree_limit eq "" ? "sinks" : "pins"}] over unread worst verdict \
   "worst clock pin" tree "worst tree pin"]
 foreach row $slew_rows {
   puts $row
@@ -250,9 +284,11 @@ set env(CLOCK_MODE) shift
 set session [open |[list $env(CLOCK_OPENROAD) -threads [ord::thread_count] -no_splash -exit [info script] 2>@1] r]
 unset env(CLOCK_MODE)
 set shift_verdicts {}
+set shift_rule {}
 while {[gets $session line] >= 0} {
   puts $line
   flush stdout
+  regexp {^clocks: shift mode, slews held within (.*)$} $line -> shift_rule
   if {[regexp {^clocks: shift +(\S+) +[0-9]+ +[0-9]+ +[0-9]+ +\S+ +(PASS|FAIL) } $line -> corner verdict]} {
     dict set shift_verdicts $corner $verdict
   }
@@ -271,7 +307,7 @@ foreach corner $slew_corners {
     lappend slew_failures "shift $corner"
   }
 }
-if {($shift_exit ne "0") != ([lsearch -glob $slew_failures "shift *"] >= 0)} {
+if {($shift_exit ne "0") != ([lsearch -glob $slew_failures "shift *"] >= 0) || $shift_rule eq ""} {
   set shift_finished 0
 }
 
@@ -284,7 +320,7 @@ if {$unbalanced} {
   lappend faults "axi_clk's mean arrival less clk's lies outside $lag_min to $lag_max ns at $unbalanced corners"
 }
 if {[llength $slew_failures]} {
-  lappend faults "the clock slew is over $slew_limit ns or unread in [join $slew_failures {, }]"
+  lappend faults "the clock slew is over its limit or unread in [join $slew_failures {, }]"
 }
 if {!$shift_finished} {
   lappend faults "the shift mode's session did not finish (exit $shift_exit)"
@@ -293,6 +329,10 @@ if {[llength $faults]} {
   puts "CLOCKS FAIL: [join $faults {, and }]"
   exit 1
 }
+if {$shift_rule eq $rule} {
+  set slew_verdict "the slews are within $rule, in both modes"
+} else {
+  set slew_verdict "the slews are within $rule in the func mode, and within $shift_rule in the shift mode"
+}
 puts "CLOCKS PASS: axi_clk's mean arrival less clk's lies inside $lag_min to $lag_max ns at every corner,\
-  and every register, memory and clock gate clock pin's slew is within $slew_limit ns in both modes at\
-  [join $slew_corners {, }]"
+  and $slew_verdict, at [join $slew_corners {, }]"

@@ -16,6 +16,15 @@ switch $kind {
     set count [regsub {(- stokes_valid \+ NET stokes_valid [^;]*\+ PLACED \( )[0-9]+( [0-9]+ \) )N ;} \
       $text {\1360\2N ;} text]
   }
+  stray_tracker_cell {
+    # Move one cell of the tracker's minimum into the middle of the channel, 100 um east of its west end
+    source [lindex $argv 3]
+    lassign $plan_region(channel) x0 y0 x1 y1
+    set x [expr {int(($x0 + 100.0) * 1000)}]
+    set y [expr {int(($y0 + $y1) / 2.0 * 1000)}]
+    set count [regsub {(- u_tracker\.u_min\.[^ ]+ sg13g2_[a-z0-9_]+ \+ PLACED \( )[0-9]+ [0-9]+( \) [NFS]+ ;)} $text \
+      "\\1$x $y\\2" text]
+  }
   default {
     puts "bad_floorplan: unknown case $kind"
     exit 2
