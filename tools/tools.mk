@@ -39,7 +39,7 @@ endef
 
 stamp_always:
 
-$(SYNTH_DIR)/synth.sha256: stamp_always
+$(SYNTH_DIR)/synth.sha256: stamp_always lanes-guard
 	$(call renew_stamp,$(RTL_FILES) $(DESIGN_JSON) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(SLOW_LIBS),LANES=$(LANES) $(shell $(SYNTH) --version))
 
 # Synthesis always reads the functional constraints in their sign-off form, whatever the layout asks of them.
@@ -54,7 +54,7 @@ $(SYNTH_DIR)/$(DESIGN_TOP).v: $(SYNTH_DIR)/synth.sha256
 	@cat $(SYNTH_DIR)/units.txt
 
 # Reference for the equivalence check
-$(SYNTH_DIR)/ref.sha256: stamp_always
+$(SYNTH_DIR)/ref.sha256: stamp_always lanes-guard
 	$(call renew_stamp,$(RTL_FILES) $(DESIGN_JSON) tools/tools.mk $(SLOW_LIBS),LANES=$(LANES) $(shell $(SYNTH) --version))
 
 $(SYNTH_DIR)/ref/$(DESIGN_TOP).v: $(SYNTH_DIR)/ref.sha256
