@@ -62,7 +62,7 @@ if {[llength $port_loads] > $clock_fanout} {
 while {1} {
   estimate_parasitics -placement
   set lag [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
-  if {$lag < $clock_balance_step / 2 || [llength $delays] >= $clock_balance_limit} {
+  if {$lag < $clock_balance_lag + $clock_balance_step / 2 || [llength $delays] >= $clock_balance_limit} {
     break
   }
   lappend delays [insert_buffer -buffer_cell $clock_balance_buffer -net [[$port getNet] getName] \

@@ -157,6 +157,8 @@ set bank_branch_buffer sg13g2_buf_4
 set clock_balance_buffer sg13g2_buf_2
 set clock_balance_step 0.08
 set clock_balance_limit 20
+# Lag of axi_clk's estimate behind clk's at which the chain stops, where the routed trees end apart from their estimate
+set clock_balance_lag 0.0
 # Delay cells in series ahead of each capture row's leaf buffer, where a grade clocks the rows after their banks
 set capture_delay_cells {}
 set setup_margin 0.0

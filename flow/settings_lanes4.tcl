@@ -35,3 +35,6 @@ set strip_cell_pattern {^u_tracker\.}
 # buffer, and its slew stays within the clock-path limit.
 set clock_balance_buffer sg13g2_buf_8
 set clock_balance_step 0.05
+# The routed trees put axi_clk about 0.2 ns later against clk than the placement estimate that the chain is built
+# on, so the chain stops with axi_clk's estimate 0.1 ns early, and the routed trees end within 0.05 ns.
+set clock_balance_lag 0.1
