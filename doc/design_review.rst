@@ -416,3 +416,103 @@ close points that release 1.1's draws had left open. The RTL did not change.
        by at most its length (Stokes stream).
      - ``+test=workload``: a 7-cycle pause with the map's last two words
        waiting, and every held word compared cycle by cycle
+
+Review of the release 1.3 four-lane derivative
+----------------------------------------------
+
+The plan for the four-lane derivative of release 1.3, a new layout of release
+1.1's function with ``LANES`` = 4 in an outline of its own, was reviewed
+with its draft limits, the whole plan and the released project, with
+failures looked for in ordinary operation, at limits and mode changes, and
+against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 35 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The released make files pass make's own lane count (2 unless set) to
+       synthesis, the equivalence reference, the four-state check and the
+       slice check. A derivative build that leaves it at 2 gives a two-lane
+       netlist that the placed equivalence proof, the four-state check, the
+       slice check and gate simulation all pass, since the testbench reads
+       the lane count from ``ID``. Only the sign-off's equivalence against
+       the copy's default of 4 fails, after a whole layout.
+     - serious
+     - The derivative's make include gives the lane count once, on the
+       command line of every sub-make. Synthesis, the reference and the two
+       checks first run a guard that stops when make's lane count differs
+       from the ``LANES`` default in the top's RTL.
+     - ``make lanes4-guard-fails``, which leaves the count at 2 and must
+       stop; synthesis reporting four lanes; ``equiv`` and ``rtl`` of the
+       derivative's sign-off (runs/018)
+   * - L2
+     - Release 1.0's channel holds about 168,700 um2 of cells (58.5%).
+       Two more lanes add about 66,000 um2, and an outline at 1.6:1 makes
+       the channel only about 20 um taller, so it would reach about 73%
+       against the floorplan check's 65%.
+     - serious
+     - The channel's height is derived first, from its cells at 65%, and
+       the width from 53% utilization. Outside 1.55:1 to 1.65:1 the east
+       lanes' multipliers would move to a widened east strip.
+     - The floorplan check's densities by region on the placed and routed
+       layouts; the outline's derivation (PDA design plan, Release 1.3);
+       the aspect ratio of the final layout, 1.622:1
+   * - L3
+     - The floorplan script finds lanes by ``^u_accum\.u_lane_``, but at
+       four lanes lanes 2 and 3 stand under ``gen_upper``. The register
+       file's band then counts half of the 288 matrix shadows and the
+       channel's estimate misses about 80,000 um2.
+     - serious
+     - A shared flow script may change where the released final DEFs stay
+       byte-equal. Every pattern that finds lanes by name finds all four.
+     - ``make check-released``, which compares the three released final
+       DEFs with their sha256 and is seen to fail with
+       ``make check-released-fails``; the floorplan's printed band and
+       channel areas at four lanes; zero overflow at the end of global
+       routing
+   * - L4
+     - The clock check runs in every configuration's own checks. Held to
+       150 ps at every tree pin, it would fail releases 1.0 to 1.2 on their
+       ``axi_clk`` balancing chain, whose last ``sg13g2_buf_2`` drives five
+       ``sg13g2_buf_8`` with 0.30 ns of slew at the slow corner.
+     - serious
+     - The check reads the limit from the mode's constraints
+       (``set_max_transition -clock_path``) and holds every tree pin to it
+       only where they set one. Releases 1.0 to 1.2 set none and keep the
+       check of the clock pins of registers, memories and clock gates.
+     - ``make report-clocks`` on the derivative's final layout at three
+       corners in both modes; ``make report-clocks-tree-fails``, which
+       reads release 1.0's layout with the derivative's constraints and
+       must fail on the balancing chain; the released configurations' own
+       checks
+   * - L5
+     - The size estimate used a trial synthesis from before the lanes'
+       carry-save form, low by about 1,000 cells and 11,000 um2.
+     - minor
+     - Redone from a four-lane synthesis of the current RTL (35,811 cells,
+       604,946 um2), about 787,000 um2 at the end of the flow, a planned
+       size of 36,000 cells and a die of at most 3,680,000 um2.
+     - The derivative's synthesis (35,825 cells) and final cell area in
+       runs/018
+   * - L6
+     - Zero overflow at the first global route was not supported by the
+       record: release 1.0's first route overflows by one track, and the
+       100 MHz grade reached zero only by giving reserves back.
+     - minor
+     - Global routing must end at zero with release 1.0's adjustments.
+       The first route's overflow is recorded and aimed at zero.
+     - The routing stage's overflow in each round (runs/018)
+   * - L7
+     - The lane fault estimate maps lane ``l`` to banks ``l`` and
+       ``l + 2``, the two-lane mapping, so a figure for the derivative
+       would be wrong.
+     - minor
+     - The estimate takes the lane count (``--lanes 4``) and maps lane
+       ``k`` to bank ``k``.
+     - The estimate's printed mapping (runs/018)

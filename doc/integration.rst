@@ -4,7 +4,9 @@ Integration notes
 The PDA is a flat hard macro on IHP SG13G2 with two synchronous clocks, a
 core clock ``clk`` and its divide-by-two ``axi_clk``. ``clk`` runs at
 87.5 MHz in releases 1.0 and 1.1 and at 100 MHz in release 1.2, the block's
-second speed grade. The outline is 2,361.12 x 1,481.76 um in every release.
+second speed grade. The outline is 2,361.12 x 1,481.76 um in releases 1.0
+to 1.2. Release 1.3 adds a four-lane derivative at 87.5 MHz in an outline of
+its own, 2,425.44 x 1,500.66 um.
 The block routes its signals on Metal2 to Metal5, carries its supply on
 Metal5 and TopMetal1, and leaves TopMetal2 to you. What the block does at its
 ports and registers is given in the interface specification (PDA interface),
@@ -130,12 +132,62 @@ LIVE_SEL and ``pix_ready`` after ``rst_n``, the function with ``scan_mode``
 high and ``scan_en`` low, and a pause of ``stokes_ready`` within a map. Check
 your own AXI master and status polling against those sections.
 
+Release 1.3: the four-lane derivative
+-------------------------------------
+
+Release 1.3 adds a derivative of the block with four demodulation lanes,
+for instruments whose gap between accumulations is shorter. It demodulates a
+map in 16,384 ``clk`` cycles, one Stokes word a cycle, and its ``ID``
+register reads 4 in the lanes field. Its function, clocks, modes, corners,
+port budgets and tracker latency are those of release 1.1 at 87.5 MHz, and
+its pins keep the same edges (pixel and tracker west, Stokes and mirror east,
+AXI4-Lite north). It is a new layout in a larger outline, so it is not a
+drop-in replacement for releases 1.0 to 1.2: your floorplan needs its own
+place for it, and its pin positions come from its own LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.1
+     - Release 1.3 derivative
+   * - Lanes, map time
+     - 2, 32,767 cycles
+     - 4, 16,384 cycles
+   * - Outline
+     - 2,361.12 x 1,481.76 um
+     - 2,425.44 x 1,500.66 um
+   * - Views
+     - build/pda_eco1/final
+     - build/pda_lanes4/final
+   * - Views built by
+     - ``make eco-final``
+     - ``make lanes4-final``
+   * - Signed off by
+     - ``make eco-signoff``
+     - ``make lanes4-signoff``, which ``make signoff`` also runs
+   * - Sign-off configuration
+     - signoff/pda_eco1.toml
+     - signoff/pda_lanes4.toml
+   * - Scan flip-flops, chains
+     - 6,464 on eight chains
+     - 6,668 on eight chains: seven of 848 to 853 on ``clk``, one of 702 on
+       ``axi_clk``
+
+The derivative's views have the same file names as the others (Views). Its
+constraints add a clock-path transition limit of 150 ps, which its trees meet
+at every pin. The tables under Pins and Supply give release 1.0's footprint;
+for the derivative read the positions from its LEF. The supply straps keep
+release 1.0's pitch and layers on the wider core. Generate its test patterns
+from its own netlist.
+
 Views
 -----
 
-``make signoff`` builds the views of releases 1.0 and 1.1 from a clean
-checkout, and ``make grade-final`` those of release 1.2, each release in a
-folder of its own (Release 1.2: the 100 MHz grade). Release 1.0's are in
+``make signoff`` builds the views of every release from a clean checkout,
+each in a folder of its own (Release 1.2: the 100 MHz grade, Release 1.3:
+the four-lane derivative). Release 1.0's are in
 build/pda/final, and the views of run 012 are its signed-off ones.
 
 .. list-table::

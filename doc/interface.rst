@@ -53,6 +53,12 @@ scale with it (Port timing). The detector's gap between accumulations is a
 time as well, so the upper bound of ``IDLE`` in cycles grows with the clock
 (Detector stream and accumulation). Nothing else at the ports differs.
 
+Release 1.3 adds a four-lane derivative of the 87.5 MHz grade, with release
+1.1's function and the figures of the 87.5 MHz grade above. Its ``ID``
+register reads 4 in its lanes field, and it demodulates a map in 16,384
+cycles, one word every cycle (Stokes stream). Every other count of cycles,
+the tracker's latency among them, is the same as in the two-lane releases.
+
 Ports
 -----
 

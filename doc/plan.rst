@@ -619,3 +619,140 @@ that the lanes' carry-save arrays see carries up to the columns that sums of
 two frames can reach (``scripts/lane_faults.py`` counts the faults that a map
 misses). A case that needs a second map or 16 frames of a state is tested by
 ``make bench-long`` or ``make bench-full``.
+
+Release 1.3: four-lane derivative
+---------------------------------
+
+Release 1.3 adds a derivative of the block for instruments with a shorter gap
+between accumulations. Four demodulation lanes give one Stokes word a cycle,
+so a map is demodulated in 16,384 cycles instead of 32,767. The derivative
+has release 1.1's function and release 1.0's clocks, modes, corners, port
+budgets and pin edges, in an outline of its own. Releases 1.0, 1.1 and 1.2
+stay as they are, and ``make check-released`` compares their final DEFs with
+their released sha256 after every change to a shared flow script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1, 87.5 MHz
+     - Four-lane derivative (release 1.3)
+   * - Design description, sign-off configuration
+     - eco/pda_eco1.json; signoff/pda_eco1.toml
+     - pda_lanes4.json; signoff/pda_lanes4.toml
+   * - Sources
+     - release 1.0's RTL with the release 1.1 patch, in build/pda_eco1/src
+     - the same patched copy with ``LANES`` = 4 as ``pda_top``'s default, in
+       build/pda_lanes4/src
+   * - Constraints
+     - constraints/func.sdc, constraints/shift.sdc
+     - constraints/func_lanes4.sdc and constraints/shift_lanes4.sdc, which
+       read those two and add the clock-path transition limit
+   * - Layout settings
+     - flow/settings.tcl
+     - flow/settings.tcl, then flow/settings_lanes4.tcl
+   * - Lanes, map time
+     - 2, 32,767 cycles
+     - 4, 16,384 cycles
+   * - ``ID`` lanes field
+     - 2
+     - 4
+
+The RTL carries the lane count as the top's parameter, and the testbench
+reads it from ``ID``, so the copy changes only that default. The sign-off
+command reads the RTL without overrides, so the default sets the lane count
+that the testbench, the mutants, coverage and equivalence see. Make passes
+its own lane count to synthesis, the equivalence reference, the four-state
+check and the slice check, so the derivative's make include (mk/lanes4.mk)
+gives ``LANES=4`` once on the command line of every sub-make, and a guard
+ahead of each of those steps stops the build when make's count differs from
+the default in the copy. At four lanes lane ``k`` multiplies bank ``k``
+alone, and the Stokes sum adds four products.
+
+Outline
+~~~~~~~
+
+The channel between the bank pairs holds the capture rows, the bank update,
+the demodulation control and the four lane columns. It is sized first, for
+its cells at the floorplan check's 65%, and with the two banks it sets the
+core's height. The width then follows from 53% utilization. The first
+routed layout of the derivative was made on an outline from the plan's
+estimates (787,000 um2 of cells, 234,700 um2 in the channel, 2,370.72 x
+1,515.78 um), and its measured figures fix the outline, which is frozen
+from then on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - Value
+     - Source
+   * - Cells at the end of the flow
+     - 780,096 um2
+     - first routed layout
+   * - Cells in the channel
+     - 206,618 um2
+     - the same, floorplan check
+   * - Channel's cell room at 65% over the bank pair's 1,576.00 um
+     - 201.70 um
+     -
+   * - Channel with two pin halos of 15.12 um
+     - 231.94 um
+     -
+   * - Core height, two banks (1,253.40 um) and the channel, rounded up to
+       rows
+     - 1,485.54 um
+     - 393 rows of 3.78 um
+   * - Core area, cells / 0.53 + macros (2,108,234 um2)
+     - 3,580,113 um2
+     -
+   * - Core width, area over height, rounded up to sites
+     - 2,410.08 um
+     - 5,021 sites of 0.48 um
+   * - Aspect ratio
+     - 1.622:1
+     - within 1.55:1 to 1.65:1
+   * - Die, with 7.68 and 7.56 um margins
+     - 2,425.44 x 1,500.66 um, 3,639,761 um2
+     - at most 3,680,000 um2
+
+The channel is 232.14 um, 18.90 um taller than release 1.0's, and the west
+strip is 768.00 um wide. The east strip keeps release 1.0's 66.08 um, which
+holds the Stokes sum of four products, the output stage and the mirror
+output, so the lanes' multipliers stay in their columns in the channel.
+Lanes 0 and 2 stand in the channel's west half, under ``u_bank0`` and above
+``u_bank2``, and lanes 1 and 3 in its east half, half a column apart.
+
+Placement
+~~~~~~~~~
+
+Three settings of the derivative change the placement inside the west strip,
+each for a cause seen in its first layouts (runs/018).
+
+At four lanes global placement put the lanes' matrix shadows in the corridor
+beside ``u_ref0``, between the matrix registers that load them and the lanes
+that read them, so that the wires into them and out of them both ran down the
+corridor. Its Metal2 tracks were 97% used and the first global route
+overflowed by 11. The density guide beside each reference macro covers the
+whole corridor at 25% instead of its first 28.8 um at 40%, which keeps the
+shadows in the register file's band and leaves the corridor to the wires.
+
+The tracker's last PE columns and the minimum's first level stand at the
+west strip's edge, and global placement spread their cells into the
+channel's west mouth. A keep-out holds the first 48 um of the channel clear,
+and after global placement and again after its improvement every tracker
+cell left east of the strip is moved back to the strip's edge, where the
+legalizer finds it a site. The floorplan check counts tracker cells in the
+channel on the final layout, and there are none. Placement regions were
+tried first and made routing worse, since repair buffers cannot join a
+region and were placed outside it.
+
+The clock-path transition limit of 150 ps holds at every pin of both trees,
+and the layout tool does not read it, so the trees are built to it. The
+``axi_clk`` balancing chain at the port is made of ``sg13g2_buf_8``, the
+buffer that drives the tree below it, and where the tree builder leaves more
+than eight loads on the port they are first split between two buffers.
+
+Releases 1.0 to 1.2 keep their settings. Each new setting defaults to the
+released behaviour, so their final DEFs stay byte-equal.
