@@ -176,3 +176,136 @@ The released final DEFs are unchanged by every shared script's change:
    released: build/pda_eco1/final/pda_top.def sha256 238c7af0... as released
    released: build/pda_100/final/pda_top.def sha256 a95cddd0... as released
    RELEASED PASS: every released final DEF is byte-equal
+
+The routed trees then put ``axi_clk`` 0.159 ns later than ``clk`` at the
+slow corner, where the chain had been built on an estimate of -0.064 ns, and
+the project's clock check holds the two means within 0.15 ns. The chain now
+stops when ``axi_clk``'s estimate is 0.1 ns early (9 buffers), and the
+routed trees end -0.041 ns apart at the slow corner and -0.046 ns at the
+fast. The same run passed the sign-off's electrical, clock, slack, corner,
+routing and antenna checks (setup +1.035 ns, hold +0.134 ns) and the
+project's own checks.
+
+Placed and routed layout
+------------------------
+
+.. code-block:: text
+
+   check utilization            PASS  50.1% (737036 um2 of cells over 1472036 um2), target 53% within 5 points on the placed layout
+   check density_channel        PASS  58.1% (184932 um2 of cells over 318194 um2), at most 65%
+   check density_west           PASS  51.5% (499969 um2 of cells over 971235 um2), at most 65%
+   check density_east           PASS  55.2% (51457 um2 of cells over 93173 um2), at most 65%
+   check strip_cells            PASS  no cell matching ^u_tracker\. in the channel
+   route: global route, overflow 0
+   route: global route after repair, round 1, overflow 0
+
+The floorplan script now counts all four lanes by name. On the frozen
+outline it prints, against release 1.0's 142,725 um2 for two lanes:
+
+.. code-block:: text
+
+   floorplan: register file 89303 um2 in 223.02 um, pixel input 136444 um2 in 257.04 um
+   floorplan: channel 218649 um2 of cells, 69% of its area
+
+These are estimates with 15% for repair. The routed channel holds 192,093
+um2, 60.4%.
+
+``make lanes4-floorplan-fails`` moves one cell of the minimum into the
+channel and must fail, and ``make report-clocks-tree-fails`` reads release
+1.0's layout with the derivative's constraints and must fail on the
+balancing chain:
+
+.. code-block:: text
+
+   check strip_cells            FAIL  1 cells matching ^u_tracker\. in the channel, such as u_tracker.u_min._2515_
+   clocks: func   slow     9049     12      0    0.101  FAIL    u_accum.u_cap2.cap_q[32]$_DFF_P_/CLK        0.299  clkbuf_1_0__f_axi_clk/A
+   report-clocks-tree-fails: fails as it must
+
+Lane faults at four lanes
+-------------------------
+
+``python3 scripts/lane_faults.py --lanes 4`` maps lane ``k`` to bank ``k``
+(8.5 s). At two lanes its figures are those of run 017.
+
+.. code-block:: text
+
+   lanes: 4, lane 0 reads bank 0, lane 1 bank 1, lane 2 bank 2, lane 3 bank 3
+   workload: escapes 546 of 6660 (8.20%) of the faults that some sums can show
+   workload: columns 20 to 30: escapes 618 of 2464 (25.08%) of all, 330 of 2176 (15.17%) of those some sums can show, 2 of 1848 (0.11%) of those N = 2 can show
+
+At two lanes each lane's array sees the sums of two banks, and the list's
+case 40 drives every carry column that sums of two frames reach. At four
+lanes each array sees one bank, and two such faults escape (lane 0's high
+half, row 3, column 22, sum stuck at 1, and lane 3's high half, row 2, column
+21, carry stuck at 0). The testbench and its cases are locked for this
+release, so this stays listed. With bench-full's map, 224 of the 6,660
+escape.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+c118852 beside the locked limits rebuilt the four layouts and signed them
+off side by side on four cores each in 66 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS pda: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS pda_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS pda_100: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS pda_lanes4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   own-checks: 7 passed, 0 failed      (release 1.0, release 1.1 and the derivative)
+   own-checks: 8 passed, 0 failed      (the grade)
+   RELEASED PASS: every released final DEF is byte-equal
+
+The derivative's final DEF has sha256 88e51bfc... The sign-off's
+figures of the derivative:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Four-lane derivative
+     - Release 1.1
+   * - Setup slack, slow corner; hold slack, fast corner
+     - +1.035 ns; +0.134 ns
+     - +1.254 ns; +0.126 ns
+   * - Port skew; clock slew at register pins, typical corner
+     - 0.110 ns; 91.7 ps
+     - 0.072 ns; 67.6 ps
+   * - Cells at synthesis; standard-cell area, utilization
+     - 35,819; 783,745 um2, 53.2%
+     - 30,927; 714,482 um2, 53.6%
+   * - Demodulation of the list's map
+     - 16,390 cycles (at most 16,400)
+     - 32,772 cycles
+   * - Tracker latency
+     - 10 cycles
+     - 10 cycles
+   * - Power on the workload, typical corner; static IR drop
+     - 23.27 mW; VDD 0.501%, VSS 0.272%
+     - 24.51 mW; VDD 0.281%, VSS 0.334%
+   * - Mutants of the default draw, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - Coverage, lines and branches
+     - 895 of 903, 357 of 359
+     - 922 of 922, 366 of 366
+
+The mutants' survivors are three of the four that the trial on a four-lane
+copy found: the row-sum valid's and the tracker window's registers without
+reset, and the pixel input's idle flag (the default draw at two lanes has the
+same three). The lines that the list does not reach at four lanes are in the
+Stokes sum's output stage: no run sends a word from its spare entry
+(demod_sum.sv lines 160 to 163, and the branch of line 171). The testbench
+is locked for this release, so this stays listed. The list's runs
+took 74 s in all, over the 40 s that keeps gate simulation and mutants short.
+
+Not done
+--------
+
+- Held-out mutant draws were not made for the derivative; only the default
+  draw ran.
+- CI was not run by hand for this release.
+- The kit's extra DRC rules and density rules were not run on the
+  derivative, as on the other configurations.

@@ -181,3 +181,13 @@ Slack is at the slow corner for setup and at the fast corner for hold, with
      - 0
      - 31,101
      - 718,100
+   * - 018-four-lane-derivative
+     - Release 1.3, the four-lane derivative, whole sign-off of the four
+       layouts (derivative's figures)
+     - 1.035
+     - 0
+     - 0.134
+     - 0
+     - 0
+     - 35,819
+     - 783,745

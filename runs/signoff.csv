@@ -44,3 +44,18 @@ pda_eco1,setup_slack_ns,1.25393
 pda_eco1,synth_cells,30927
 pda_eco1,timed_endpoints,34156
 pda_eco1,wire_length_um,2.43918e+06
+pda_lanes4,bench_demod_cycles,16390
+pda_lanes4,bench_tracker_latency,10
+pda_lanes4,cell_area_um2,783745
+pda_lanes4,core_area_um2,3.58027e+06
+pda_lanes4,die_area_um2,3.63976e+06
+pda_lanes4,excepted_endpoints,7612
+pda_lanes4,exceptions,8
+pda_lanes4,hold_slack_ns,0.134297
+pda_lanes4,max_delays_ns,25
+pda_lanes4,period_ns,11.43
+pda_lanes4,power_mw,23.2705
+pda_lanes4,setup_slack_ns,1.03505
+pda_lanes4,synth_cells,35819
+pda_lanes4,timed_endpoints,34964
+pda_lanes4,wire_length_um,2.82735e+06
