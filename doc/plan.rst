@@ -752,7 +752,11 @@ The clock-path transition limit of 150 ps holds at every pin of both trees,
 and the layout tool does not read it, so the trees are built to it. The
 ``axi_clk`` balancing chain at the port is made of ``sg13g2_buf_8``, the
 buffer that drives the tree below it, and where the tree builder leaves more
-than eight loads on the port they are first split between two buffers.
+than eight loads on the port they are first split between two buffers. The
+chain is built on the placement's estimate, and the routed trees put
+``axi_clk`` about 0.2 ns later against ``clk`` than that estimate, so the
+chain stops with ``axi_clk``'s estimate 0.1 ns early. The routed trees then
+end within 0.05 ns of each other.
 
 Releases 1.0 to 1.2 keep their settings. Each new setting defaults to the
 released behaviour, so their final DEFs stay byte-equal.

@@ -301,6 +301,19 @@ Stokes sum's output stage: no run sends a word from its spare entry
 is locked for this release, so this stays listed. The list's runs
 took 74 s in all, over the 40 s that keeps gate simulation and mutants short.
 
+The least setup margins of the derivative by the flow's own extraction
+(``make lanes4-worst-paths``), at the slow corner in the functional mode:
+
+.. code-block:: text
+
+   worst: func  slow setup   0.880  ... u_accum.gen_upper.u_lane_2.prod_q[0]$_DFF_P_ -> u_accum.u_demod_sum.part_q[42]$_DFFE_PP_
+   worst: func  slow setup   1.077  ... u_tracker.u_min.min_col_q[0]$_DFFE_PP0P_ -> u_tracker.u_subpix.remainder_q[45]$_DFFE_PP0P_
+   worst: func  fast hold    0.136  ... u_tracker.u_window.line_q[1312]$_DFF_PP0_ -> u_tracker.u_window.line_q[1332]$_DFF_PP0_
+
+The Stokes sum now adds four products instead of two, and its first stage
+is the derivative's least margin. The sign-off reads the same layout at
++1.035 ns with its own extraction.
+
 Not done
 --------
 
