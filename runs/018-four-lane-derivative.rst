@@ -314,6 +314,19 @@ The Stokes sum now adds four products instead of two, and its first stage
 is the derivative's least margin. The sign-off reads the same layout at
 +1.035 ns with its own extraction.
 
+``make signoff SIGNOFF_FLAGS=--release`` then passed from a clean checkout
+of commit 1dc0d8c, which adds only documents and the record of those
+figures, in 62 minutes with the same four final DEFs and the own checks
+passing (7, 7, 8 and 7):
+
+.. code-block:: text
+
+   SIGNOFF PASS pda: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pda_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pda_100: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pda_lanes4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   RELEASED PASS: every released final DEF is byte-equal
+
 Not done
 --------
 
