@@ -327,11 +327,15 @@ passing (7, 7, 8 and 7):
    SIGNOFF PASS pda_lanes4: 30 passed; not applicable: frozen, rebuilt, levels, faults
    RELEASED PASS: every released final DEF is byte-equal
 
+``.ci/run`` with an empty HOME in a clean clone of commit a8652bf passed its
+20 steps in 14.2 minutes, the derivative's lock, design and bench checks,
+flow through placement, placed equivalence proof, early sign-off and two
+negative tests among them.
+
 Not done
 --------
 
 - Held-out mutant draws were not made for the derivative; only the default
   draw ran.
-- CI was not run by hand for this release.
 - The kit's extra DRC rules and density rules were not run on the
   derivative, as on the other configurations.
