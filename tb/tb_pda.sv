@@ -317,6 +317,7 @@ module tb_pda;
   longint map_first_cycle;
   longint map_last_cycle;
   longint map_before_end_cycle;
+  int end_pause_word = MAP_WORDS - 2;
   int maps_checked = 0;
   int map_mismatches = 0;
 
@@ -684,7 +685,7 @@ module tb_pda;
           fail($sformatf("Stokes word %08h with no map due", stokes_data));
         end else begin
           if (map_index == 0) map_first_cycle = cycle;
-          if (map_index == MAP_WORDS - 3) map_before_end_cycle = cycle;
+          if (map_index == end_pause_word - 1) map_before_end_cycle = cycle;
           if (stokes_data !== expected_map[map_index]) begin
             map_mismatches++;
             if (map_mismatches <= 8)
@@ -1832,9 +1833,10 @@ module tb_pda;
       expect_map();
       begin
         // Aim the read 7 cycles after the count, which changes 9 cycles after the end pause starts
-        while (map_index < MAP_WORDS - 2) flag_wait();
+        // when two words are left, and one cycle later for each further word at four lanes
+        while (map_index < end_pause_word) flag_wait();
         marker = cycle;
-        read_in_cycle(ADDR_MAPS, marker + STOKES_END_PAUSE + 9, timed, first);
+        read_in_cycle(ADDR_MAPS, marker + STOKES_END_PAUSE + 9 + (MAP_WORDS - end_pause_word - 2), timed, first);
       end
     join
     settle();
@@ -1850,9 +1852,13 @@ module tb_pda;
     int pairs = 0;
     int cycles;
     int rate_cycles;
+    int words_after;
     watchdog_cycles = 10_500_000;
     power_on();
     read_lanes();
+    // Start the end pause so that the map's last two words wait in the output stage, the last one in its spare
+    // entry. At four lanes the last word reaches the stage one word sooner, so the pause starts a word earlier.
+    end_pause_word = lanes == 4 ? MAP_WORDS - 3 : MAP_WORDS - 2;
     // Take the case of dense coefficients of both signs, so that every partial product of the lanes'
     // multipliers sees data in the map.
     configure_map(40, 2, 10000);
@@ -1895,7 +1901,7 @@ module tb_pda;
         // as the map's end counts.
         note("MAPS read as it counts the map");
         fork
-          stokes_pause(MAP_WORDS - 2, STOKES_END_PAUSE);
+          stokes_pause(end_pause_word, STOKES_END_PAUSE);
           maps_timing();
         join
 
@@ -1932,14 +1938,17 @@ module tb_pda;
     join
     // Count the last two words at the stated rate, since the pause at the end holds them back.
     // Check the rate up to the last two words, which the pause at the end may hold back by its length
-    rate_cycles = int'(map_before_end_cycle - map_first_cycle + 1) + (lanes == 4 ? 2 : 4);
+    words_after = MAP_WORDS - end_pause_word;
+    rate_cycles = int'(map_before_end_cycle - map_first_cycle + 1) + (lanes == 4 ? words_after : 2 * words_after);
     cycles = int'(map_last_cycle - map_first_cycle + 1);
     note($sformatf("last word %0d cycles after word %0d, with stokes_ready low for %0d of them",
-                   map_last_cycle - map_before_end_cycle, MAP_WORDS - 3, STOKES_END_PAUSE));
+                   map_last_cycle - map_before_end_cycle, end_pause_word - 1, STOKES_END_PAUSE));
     if (rate_cycles != (lanes == 4 ? MAP_WORDS : 2 * MAP_WORDS - 1))
       fail($sformatf("map took %0d cycles to word %0d with stokes_ready high%s, %0d expected at %0d lanes",
-                     rate_cycles - (lanes == 4 ? 2 : 4), MAP_WORDS - 3, lanes == 2 ? " but for the pause" : "",
-                     (lanes == 4 ? MAP_WORDS : 2 * MAP_WORDS - 1) - (lanes == 4 ? 2 : 4), lanes));
+                     rate_cycles - (lanes == 4 ? words_after : 2 * words_after), end_pause_word - 1,
+                     lanes == 2 ? " but for the pause" : "",
+                     (lanes == 4 ? MAP_WORDS : 2 * MAP_WORDS - 1) - (lanes == 4 ? words_after : 2 * words_after),
+                     lanes));
     if (cycles < rate_cycles || cycles > rate_cycles + STOKES_END_PAUSE)
       fail($sformatf("map took %0d cycles, more than the pause at its end explains", cycles));
     $display("FIGURE demod_cycles %0d", cycles);
