@@ -3,10 +3,10 @@ Release 1.1: error responses of the AXI4-Lite slave
 make eco-src applies this patch with patch -p1 to a copy of rtl, tb, model and tests.
 
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 08f409b..f99541f 100644
+index b974dbe..f2ed3fc 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -320,9 +320,31 @@ def tracker_text(log=None):
+@@ -329,9 +329,31 @@ def tracker_text(log=None):
      return "\n".join(lines) + "\n"
  
  
@@ -128,7 +128,7 @@ index 3b0eb38..59edfa4 100644
 +        return AxiResponse(SLVERR, WRITE_IGNORED)
 +    return AxiResponse(OKAY, WRITE_TAKES_EFFECT)
 diff --git a/model/test_pda_model.py b/model/test_pda_model.py
-index ed5d988..40491d2 100644
+index 0b0d907..429fdcf 100644
 --- a/model/test_pda_model.py
 +++ b/model/test_pda_model.py
 @@ -338,11 +338,119 @@ def test_granulation_estimate(number, shift):
@@ -251,7 +251,7 @@ index ed5d988..40491d2 100644
  ])
  def test_cases_are_current(name, build):
      path = os.path.join(gen_cases.CASES_DIR, name)
-@@ -396,3 +504,15 @@ def test_tracker_file_as_read():
+@@ -399,3 +507,15 @@ def test_tracker_file_as_read():
          assert max(block[:1568]) <= 4095
          word = model.result_word(model.track(block[:784], block[784:1568]))
          assert block[1568] == word and word & 0x30000 == 0x10000

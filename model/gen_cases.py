@@ -39,16 +39,25 @@ def dense_coefficient(rng, negative):
             return value
 
 
-# Draw two positive and two negative coefficients that together set every bit of the field
+# Draw two positive and two negative coefficients that together set every bit of the field. Each pair of adjacent
+# bits must also be set together in one coefficient and not both set in another. At four lanes a lane sees one
+# column alone, and the upper carry columns of its arrays need both cases of two adjacent rows.
 def dense_column(rng):
+    pair_field = COEFFICIENT_FIELD >> 1
     while True:
         signs = [False, False, True, True]
         rng.shuffle(signs)
         column = [dense_coefficient(rng, negative) for negative in signs]
         covered = 0
+        pairs_set = 0
+        pairs_split = 0
         for value in column:
-            covered |= value & COEFFICIENT_FIELD
-        if covered == COEFFICIENT_FIELD:
+            field = value & COEFFICIENT_FIELD
+            pairs = field & (field >> 1)
+            covered |= field
+            pairs_set |= pairs
+            pairs_split |= ~pairs & pair_field
+        if covered == COEFFICIENT_FIELD and pairs_set == pair_field and pairs_split == pair_field:
             return column
 
 

@@ -385,6 +385,9 @@ def test_dense_case():
         for field in fields:
             assert bin(field & 0x1FF).count("1") >= 5 and bin(field >> 9).count("1") >= 5
         assert fields[0] | fields[1] | fields[2] | fields[3] == 0x3FFFF
+        pairs = [field & field >> 1 for field in fields]
+        assert pairs[0] | pairs[1] | pairs[2] | pairs[3] == 0x1FFFF
+        assert pairs[0] & pairs[1] & pairs[2] & pairs[3] == 0
 
 
 def test_tracker_file_as_read():
