@@ -760,3 +760,39 @@ end within 0.05 ns of each other.
 
 Releases 1.0 to 1.2 keep their settings. Each new setting defaults to the
 released behaviour, so their final DEFs stay byte-equal.
+
+Release 1.3.1: the derivative's test gaps
+-----------------------------------------
+
+Release 1.3.1 closes three gaps that release 1.3 left in the derivative's
+verification, in the testbench and its cases alone. The RTL, the flow, the
+constraints, the four final layouts and the hand-off views stay those of
+release 1.3, and only the limits files are locked. Each change to the
+testbench, the model or the cases reaches the patched copies through the
+release 1.1 patch, whose RTL hunk stays byte-equal, and runs at both lane
+counts.
+
+The Stokes sum's output stage holds a word being offered and one spare
+entry, which fills when ``stokes_ready`` is low and the FIFO still holds a
+word. At two lanes a word leaves every other cycle, and the workload's end
+pause, which starts once all but two words have been sent, finds the last
+word in the FIFO and moves it to the spare entry. At four lanes the words
+leave every cycle, and ``stokes_ready`` falls one cycle after the testbench
+sees the count, so by then the last word has already left the FIFO. The
+pause therefore starts with three words left. The last word then waits in
+the spare entry and is sent in the cycle after the one before it, once
+``stokes_ready`` is high again. The map still takes its rate plus at most
+the pause, within the derivative's 16,400 cycles.
+
+At two lanes each lane multiplies two banks by two columns of the matrix,
+and at four lanes one bank by one column, so each column of the workload's
+case 40 must drive the upper carry columns of its lane's arrays by itself.
+The case generator draws each column's four coefficients so that together
+they set every bit of the field, and so that every pair of adjacent bits is
+set together in one coefficient and not both set in another, since a carry
+in those columns depends on two adjacent rows of the array.
+
+The mutant draws on the four-lane copy follow the rules of release 1.2.1:
+seeds 1 to 3 develop the tests, then seeds 4 to 6 are drawn once each with
+the final testbench and kept as they came before any of their survivors is
+answered.
