@@ -347,7 +347,7 @@ index 4e5426c..43ff404 100644
  
  endmodule
 diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
-index 36d5100..03136b0 100644
+index 5277265..ae0cd33 100644
 --- a/tb/tb_pda.sv
 +++ b/tb/tb_pda.sv
 @@ -37,6 +37,7 @@ module tb_pda;
@@ -384,7 +384,7 @@ index 36d5100..03136b0 100644
    //--------------------------------------------------------------------------
    // Clocks
    //--------------------------------------------------------------------------
-@@ -1045,6 +1065,69 @@ module tb_pda;
+@@ -1046,6 +1066,69 @@ module tb_pda;
      end
    endfunction
  
@@ -454,7 +454,7 @@ index 36d5100..03136b0 100644
    always @(posedge axi_clk) begin
      if (!axi_rst_n) begin
        s_axi_awvalid <= 1'b0;
-@@ -1055,6 +1138,38 @@ module tb_pda;
+@@ -1056,6 +1139,38 @@ module tb_pda;
          master_state = 0;
          master_pending = 1'b0;
        end
@@ -493,7 +493,7 @@ index 36d5100..03136b0 100644
      end else begin
        case (master_state)
          0: if (master_pending) begin
-@@ -1170,6 +1285,9 @@ module tb_pda;
+@@ -1171,6 +1286,9 @@ module tb_pda;
        b_waiting = 1'b0;
        r_waiting = 1'b0;
      end else if (checking) begin
@@ -503,7 +503,7 @@ index 36d5100..03136b0 100644
        if (b_waiting && (!s_axi_bvalid || s_axi_bresp !== b_held))
          fail("write response changed before it was taken");
        if (r_waiting && (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} !== r_held))
-@@ -1253,6 +1371,15 @@ module tb_pda;
+@@ -1254,6 +1372,15 @@ module tb_pda;
        fail($sformatf("%s: %02h reads %08h, expected %08h (mask %08h)", what, address, data, expected, mask));
    endtask
  
@@ -519,7 +519,7 @@ index 36d5100..03136b0 100644
    // Read so that s_axi_rvalid is first high in the target cycle, or in the next where the axi_clk
    // edges fall so, and give the cycle in which it was. The read leaves eight cycles before.
    task automatic read_in_cycle(logic [7:0] address, longint target, output logic [31:0] data,
-@@ -1639,14 +1766,23 @@ module tb_pda;
+@@ -1642,14 +1769,23 @@ module tb_pda;
    //--------------------------------------------------------------------------
  
    task automatic load_vectors();
@@ -545,7 +545,7 @@ index 36d5100..03136b0 100644
      for (int c = 0; c < demod_cases; c++) begin
        logic signed [17:0] row [4];
        int unsigned sums [4];
-@@ -1684,6 +1820,7 @@ module tb_pda;
+@@ -1687,6 +1823,7 @@ module tb_pda;
      case (test_name)
        "workload": run_workload();
        "axi": run_axi();
@@ -553,7 +553,7 @@ index 36d5100..03136b0 100644
        "reset_core": run_reset_core();
        "reset_axi": run_reset_axi();
        "reset_both": run_reset_both();
-@@ -1985,7 +2122,7 @@ module tb_pda;
+@@ -1991,7 +2128,7 @@ module tb_pda;
      read_expect(ADDR_ERROR, 32'd0, 32'hFFFF_FFFF, "ERROR reset value");
      read_expect(ADDR_TRK_RESULT, 32'd0, 32'hFFFF_FFFF, "TRK_RESULT reset value");
      read_expect(ADDR_CMD, 32'd0, 32'hFFFF_FFFF, "CMD reads 0");
@@ -562,7 +562,7 @@ index 36d5100..03136b0 100644
  
      note("back-to-back reads and writes with ready held high");
      responses_before = b_count;
-@@ -2066,13 +2203,13 @@ module tb_pda;
+@@ -2072,13 +2209,13 @@ module tb_pda;
      note("read-only and unmapped writes");
      foreach (read_only[i]) begin
        read_value(8'(read_only[i]), value);
@@ -579,7 +579,7 @@ index 36d5100..03136b0 100644
      end
      check_configuration("after read-only writes");
  
-@@ -2170,6 +2307,393 @@ module tb_pda;
+@@ -2176,6 +2313,393 @@ module tb_pda;
      check_counters("at the end");
    endtask
  
@@ -973,7 +973,7 @@ index 36d5100..03136b0 100644
    //--------------------------------------------------------------------------
    // Traffic used by the reset runs
    //--------------------------------------------------------------------------
-@@ -2187,7 +2711,10 @@ module tb_pda;
+@@ -2193,7 +2717,10 @@ module tb_pda;
      logic [31:0] value;
      int resp;
      while (!traffic_stop) begin
@@ -985,7 +985,7 @@ index 36d5100..03136b0 100644
        axi_wait(random_range(0, 20));
      end
    endtask
-@@ -2450,7 +2977,7 @@ module tb_pda;
+@@ -2456,7 +2983,7 @@ module tb_pda;
      join
      bready_mode = 1;
      if (resp != LOST) fail($sformatf("write cut by axi_rst_n answered %0d", resp));

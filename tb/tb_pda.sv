@@ -318,6 +318,7 @@ module tb_pda;
   longint map_last_cycle;
   longint map_before_end_cycle;
   int end_pause_word = MAP_WORDS - 2;
+  int end_pause_cycles = STOKES_END_PAUSE;
   int maps_checked = 0;
   int map_mismatches = 0;
 
@@ -1544,9 +1545,11 @@ module tb_pda;
                          $signed(demod_vectors[1 + case_in_map * 24 + 20 + s])));
   endtask
 
-  task automatic accumulate(int frames, int kind, int bubble = 0);
+  // Send the frames state by state, each round ending with last_state, whose frame then completes the map
+  task automatic accumulate(int frames, int kind, int bubble = 0, int last_state = 3);
     for (int f = 0; f < frames; f++)
-      for (int s = 0; s < 4; s++) begin
+      for (int i = 1; i <= 4; i++) begin
+        int s = (last_state + i) % 4;
         note($sformatf("frame %0d of state %0d", f + 1, s));
         frame_send(s, kind, FRAME_PIXELS, 1'b1, 0, bubble, 12'd0, f, frames);
       end
@@ -1832,11 +1835,11 @@ module tb_pda;
     fork
       expect_map();
       begin
-        // Aim the read 7 cycles after the count, which changes 9 cycles after the end pause starts
-        // when two words are left, and one cycle later for each further word at four lanes
+        // The count changes 2 cycles after the end pause at two lanes and 3 at four. Aim the read 7 cycles after
+        // the change at two lanes and 6 at four, since a read lands on an axi_clk edge and may come a cycle late.
         while (map_index < end_pause_word) flag_wait();
         marker = cycle;
-        read_in_cycle(ADDR_MAPS, marker + STOKES_END_PAUSE + 9 + (MAP_WORDS - end_pause_word - 2), timed, first);
+        read_in_cycle(ADDR_MAPS, marker + end_pause_cycles + 9, timed, first);
       end
     join
     settle();
@@ -1858,7 +1861,10 @@ module tb_pda;
     read_lanes();
     // Start the end pause so that the map's last two words wait in the output stage, the last one in its spare
     // entry. At four lanes the last word reaches the stage one word sooner, so the pause starts a word earlier.
+    // It also lasts a cycle longer there, so that the spare entry holds the last word for an even count of
+    // cycles at both lane counts and a flag that turned over in every cycle of the wait would show.
     end_pause_word = lanes == 4 ? MAP_WORDS - 3 : MAP_WORDS - 2;
+    end_pause_cycles = lanes == 4 ? STOKES_END_PAUSE + 1 : STOKES_END_PAUSE;
     // Take the case of dense coefficients of both signs, so that every partial product of the lanes'
     // multipliers sees data in the map.
     configure_map(40, 2, 10000);
@@ -1901,7 +1907,7 @@ module tb_pda;
         // as the map's end counts.
         note("MAPS read as it counts the map");
         fork
-          stokes_pause(end_pause_word, STOKES_END_PAUSE);
+          stokes_pause(end_pause_word, end_pause_cycles);
           maps_timing();
         join
 
@@ -1942,14 +1948,14 @@ module tb_pda;
     rate_cycles = int'(map_before_end_cycle - map_first_cycle + 1) + (lanes == 4 ? words_after : 2 * words_after);
     cycles = int'(map_last_cycle - map_first_cycle + 1);
     note($sformatf("last word %0d cycles after word %0d, with stokes_ready low for %0d of them",
-                   map_last_cycle - map_before_end_cycle, end_pause_word - 1, STOKES_END_PAUSE));
+                   map_last_cycle - map_before_end_cycle, end_pause_word - 1, end_pause_cycles));
     if (rate_cycles != (lanes == 4 ? MAP_WORDS : 2 * MAP_WORDS - 1))
       fail($sformatf("map took %0d cycles to word %0d with stokes_ready high%s, %0d expected at %0d lanes",
                      rate_cycles - (lanes == 4 ? words_after : 2 * words_after), end_pause_word - 1,
                      lanes == 2 ? " but for the pause" : "",
                      (lanes == 4 ? MAP_WORDS : 2 * MAP_WORDS - 1) - (lanes == 4 ? words_after : 2 * words_after),
                      lanes));
-    if (cycles < rate_cycles || cycles > rate_cycles + STOKES_END_PAUSE)
+    if (cycles < rate_cycles || cycles > rate_cycles + end_pause_cycles)
       fail($sformatf("map took %0d cycles, more than the pause at its end explains", cycles));
     $display("FIGURE demod_cycles %0d", cycles);
     if (cycles > 43750) fail("map exceeds the 43,750-cycle gap");
@@ -3096,9 +3102,10 @@ module tb_pda;
     check_errors("after map A");
     check_counters("after map A");
 
-    note($sformatf("map B at N = %0d with the deferred matrix", map_b_frames));
+    // State 0's frame completes map B, as state 3's completes the workload's map
+    note($sformatf("map B at N = %0d with the deferred matrix, completed by state 0", map_b_frames));
     design_case(11, map_b_frames);
-    accumulate(map_b_frames, KIND_DESIGNED, 2);
+    accumulate(map_b_frames, KIND_DESIGNED, 2, 0);
     check_case_bins();
 
     note("rst_n alone halfway through map B");
@@ -3166,10 +3173,10 @@ module tb_pda;
     check_counters("after the map");
     check_status("after the map");
 
-    note("second map, whose first pixel was held through the first map");
+    note("second map, whose first pixel was held through the first map, completed by state 2");
     frame_wait();
-    frame_send(2, KIND_RANDOM);
     frame_send(3, KIND_RANDOM);
+    frame_send(2, KIND_RANDOM);
     expect_map();
     settle();
     check_errors("after the second map");
@@ -3334,8 +3341,8 @@ module tb_pda;
     clk_wait(2200);
     check_status("boundary after rst_n");
 
-    note($sformatf("accumulation at N = %0d on the detector's schedule", final_frames));
-    accumulate(final_frames, KIND_DESIGNED, 1);
+    note($sformatf("accumulation at N = %0d on the detector's schedule, completed by state 1", final_frames));
+    accumulate(final_frames, KIND_DESIGNED, 1, 1);
     check_case_bins();
     expect_map();
     settle();
