@@ -779,10 +779,12 @@ pause, which starts once all but two words have been sent, finds the last
 word in the FIFO and moves it to the spare entry. At four lanes the words
 leave every cycle, and ``stokes_ready`` falls one cycle after the testbench
 sees the count, so by then the last word has already left the FIFO. The
-pause therefore starts with three words left. The last word then waits in
-the spare entry and is sent in the cycle after the one before it, once
-``stokes_ready`` is high again. The map still takes its rate plus at most
-the pause, within the derivative's 16,400 cycles.
+pause therefore starts with three words left, and lasts 8 cycles instead of
+7, so that the spare entry holds the last word for an even number of cycles
+at both lane counts. The last word then waits in the spare entry and is sent
+in the cycle after the one before it, once ``stokes_ready`` is high again.
+The map takes its rate plus the pause, 16,391 cycles, within the
+derivative's 16,400.
 
 At two lanes each lane multiplies two banks by two columns of the matrix,
 and at four lanes one bank by one column, so each column of the workload's
@@ -791,6 +793,14 @@ The case generator draws each column's four coefficients so that together
 they set every bit of the field, and so that every pair of adjacent bits is
 set together in one coefficient and not both set in another, since a carry
 in those columns depends on two adjacent rows of the array.
+
+A map is completed by the frame that brings the last of the four states to
+N, so one map checks the closing compare of one state's count. The
+workload's map is completed by state 3. The maps of ``make bench-long`` are
+completed by state 0 (the config run's second map), state 2 (the frames
+run's second map) and state 1 (the schedule run), so that the compare of
+every state is exercised, outside the list, since each map needs at least
+four million cycles.
 
 The mutant draws on the four-lane copy follow the rules of release 1.2.1:
 seeds 1 to 3 develop the tests, then seeds 4 to 6 are drawn once each with
