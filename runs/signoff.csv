@@ -9,7 +9,7 @@ pda,exceptions,8
 pda,hold_slack_ns,0.124967
 pda,max_delays_ns,25
 pda,period_ns,11.43
-pda,power_mw,24.5015
+pda,power_mw,24.5044
 pda,setup_slack_ns,1.25393
 pda,synth_cells,30844
 pda,timed_endpoints,34148
@@ -24,7 +24,7 @@ pda_100,exceptions,8
 pda_100,hold_slack_ns,0.115562
 pda_100,max_delays_ns,25
 pda_100,period_ns,10
-pda_100,power_mw,28.0294
+pda_100,power_mw,28.0327
 pda_100,setup_slack_ns,0.258608
 pda_100,synth_cells,31101
 pda_100,timed_endpoints,34156
@@ -39,12 +39,12 @@ pda_eco1,exceptions,8
 pda_eco1,hold_slack_ns,0.125613
 pda_eco1,max_delays_ns,25
 pda_eco1,period_ns,11.43
-pda_eco1,power_mw,24.5059
+pda_eco1,power_mw,24.5087
 pda_eco1,setup_slack_ns,1.25393
 pda_eco1,synth_cells,30927
 pda_eco1,timed_endpoints,34156
 pda_eco1,wire_length_um,2.43918e+06
-pda_lanes4,bench_demod_cycles,16390
+pda_lanes4,bench_demod_cycles,16391
 pda_lanes4,bench_tracker_latency,10
 pda_lanes4,cell_area_um2,783745
 pda_lanes4,core_area_um2,3.58027e+06
@@ -54,7 +54,7 @@ pda_lanes4,exceptions,8
 pda_lanes4,hold_slack_ns,0.134297
 pda_lanes4,max_delays_ns,25
 pda_lanes4,period_ns,11.43
-pda_lanes4,power_mw,23.2705
+pda_lanes4,power_mw,23.2733
 pda_lanes4,setup_slack_ns,1.03505
 pda_lanes4,synth_cells,35819
 pda_lanes4,timed_endpoints,34964
