@@ -182,6 +182,15 @@ for the derivative read the positions from its LEF. The supply straps keep
 release 1.0's pitch and layers on the wider core. Generate its test patterns
 from its own netlist.
 
+Release 1.3.1: the derivative's tests
+-------------------------------------
+
+Release 1.3.1 changes no view and no layout: the views of all four
+configurations are those of release 1.3, from the same final DEFs. It
+changes only the testbench and its cases, so that the derivative's tests
+reach the output stage's spare entry and the lanes' upper carry columns.
+Nothing in your integration changes.
+
 Views
 -----
 

@@ -191,3 +191,13 @@ Slack is at the slow corner for setup and at the fast corner for hold, with
      - 0
      - 35,819
      - 783,745
+   * - 019-derivative-test-gaps
+     - Release 1.3.1, whole sign-off of the four layouts with the new
+       testbench and cases (derivative's figures)
+     - 1.035
+     - 0
+     - 0.134
+     - 0
+     - 0
+     - 35,819
+     - 783,745
