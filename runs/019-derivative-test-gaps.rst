@@ -191,8 +191,8 @@ The seed 6 draw stays under the bar of 26 with 25 of 30, as release 1.2.1's
 seed 6 draw did at two lanes: of its five survivors over all modules, two
 are caught by ``make bench-long``, one changes only what the specification
 leaves undefined, one changes no value at the ports (argued), and one needs
-64 maps. The draws of seeds 1 to 3 needed no new test in the
-list: every survivor is of a kind that release 1.2.1 answered (below).
+64 maps. The draws of seeds 1 to 3 needed no new test in the list: every
+survivor is of a kind that release 1.2.1 answered (below).
 
 The "after" figures are not new draws. Each draw's mutated testbench was
 built again with the final testbench (commit 70a7092), and every survivor
@@ -246,17 +246,16 @@ from the draw's mutated testbench built with the final testbench.
    * - 3: 1 (all)
      - ``demod_lane``: lane 1's low array, bit 25 of one carry term
        inverted
-     - Outside the list's reach, as release 1.2.1's seed 3 mutant 1 at two
-       lanes: a Stokes value changes only when bank 1's sum has bit 22 set,
-       which needs five frames of a state. ``make bench-full``'s run with
-       this mutant at four lanes had not finished when this record was
-       written
+     - Outside every run's reach, as release 1.2.1's seed 3 mutant 1 at
+       two lanes: a Stokes value changes only when bank 1's sum has bit 22
+       set, which needs five frames of a state, and ``make bench-full``'s
+       map at N = 16 passed with this mutant at four lanes
    * - 3: 9 (all)
      - ``axi_regs``: ``FRAMES`` not shown once state 1 holds 16 frames
      - Outside the list's reach (16 frames of a state), as release 1.2.1's
-       seed 3 mutant 9. ``make bench-full``'s run with
-       this mutant at four lanes had not finished when this record was
-       written
+       seed 3 mutant 9. ``make bench-full`` at four lanes: ``full_n16:
+       after the 16th frame of state 1: FRAMES: 20 reads 0f0f0f10, expected
+       0f0f1010``
    * - 3: 16 (all)
      - ``clock_gate``: line-buffer entry 35's gate clocked on the falling
        edge
@@ -337,11 +336,12 @@ Release 1.0 and release 1.1 draws with the new testbench
 
 At two lanes only the workload changes: case 40's coefficients and sums,
 and so the map's words. The pause, the rate check and every other run are
-as in release 1.3. Each draw of runs/017-testbench-draws.rst (the default
+as in release 1.3. A draw of runs/017-testbench-draws.rst (the default
 draw and seeds 1 to 6, on release 1.0's RTL and on release 1.1's patched
-copy) was checked the same way: its mutated testbench was built again with
-the new testbench, and every survivor and every mutant that a run had
-caught were run again in that run (survivors through the whole list).
+copy) is checked as the four-lane draws above: its mutated testbench is
+built again with the new testbench, and every survivor and every mutant
+that a run had caught are run again in that run (survivors through the
+whole list).
 
 The default draws are the sign-off's own: 28 of 30 and 19 of 20 on both
 RTLs in the record and release runs below, as in release 1.3. Of the twelve
@@ -404,7 +404,7 @@ lane counts. Nine whole frames fill 9.44 million of them: eight make the
 map at N = 2, and one, of state 0 at 4,095, must be discarded and counted
 in ``DISCARDS``. The rest is the map's readout and the held frame's check
 after it. Each frame serves a check and a frame cannot be shorter, so no
-cycle of the workload was cut, and the other eight runs take 6 to 7 s
+cycle of the workload was cut, and the other runs take about 6 s
 together. The list stays over 40 s, as in release 1.2.1 (runs/017, where
 the design's own evaluation of the map was measured at about 40 s of the
 workload on an idle machine). The changes of this release add one cycle
@@ -450,6 +450,10 @@ schedule) passed on release 1.0's RTL, the same runs passed by hand on
 release 1.1's patched copy, and they and ``make bench-full``'s run passed
 by hand on the four-lane copy.
 
+``.ci/run`` with an empty HOME in a clean clone of commit b4e28e4 passed
+its 20 steps in 18.2 minutes (``ci: 20 passed, 0 failed``), with two other
+simulations on the machine for its first six minutes.
+
 Not run or not checked
 ----------------------
 
@@ -457,3 +461,9 @@ Not run or not checked
   survivors and the workload's catches, not from new draws.
 - The carry-column estimate is a model of the array (above); the faults
   that rounding hides are not aimed at.
+- Eleven of the twelve seed draws of releases 1.0 and 1.1 were not rerun
+  with the new testbench (above).
+- The survivors listed as argued were not proved, and the seed 3 mutant 1
+  at four lanes is caught by no run.
+- The record and release runs' times (83 and 111 minutes) were taken with
+  mutant reruns on the machine beside them.
