@@ -345,14 +345,41 @@ whole list).
 
 The default draws are the sign-off's own: 28 of 30 and 19 of 20 on both
 RTLs in the record and release runs below, as in release 1.3. Of the twelve
-draws of seeds 1 to 6, only seed 3 on release 1.0's RTL was checked before
-this record was written, with the testbench of commit 0974543, whose list
-at two lanes is the final one's (the later commit changes the four-lane
-pause and the maps of ``make bench-long`` alone): 27 of 30 and 20 of 20,
-as in runs/017, every verdict the same. The other eleven draws were not
-rerun with the new testbench, for lack of machine time beside the two
-whole sign-off runs, so that "no draw falls" rests on those two draws and
-on the change being confined to the workload's map data at two lanes.
+draws of seeds 1 to 6, four were checked before this record was written,
+with the testbench of commit 0974543, whose list at two lanes is the final
+one's (the later commit changes the four-lane pause and the maps of ``make
+bench-long`` alone). Every verdict stayed as runs/017 gives it after its
+answers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - runs/017, after the answers
+   * - seed 3, release 1.0's RTL
+     - 27 of 30
+     - 20 of 20
+     - 27, 20
+   * - seed 1, release 1.1's patched copy
+     - 29 of 30
+     - 19 of 20
+     - 29, 19
+   * - seed 2, release 1.1's patched copy
+     - 28 of 30
+     - 18 of 20
+     - 28, 18
+   * - seed 4, release 1.1's patched copy
+     - 29 of 30
+     - 19 of 20
+     - 29, 19 (28 and 18 as first drawn)
+
+The seed 3 draw on release 1.1's copy was still running, and the seed 5 and
+6 draws on both RTLs and seeds 1, 2 and 4 on release 1.0's RTL were not
+rerun with the new testbench, for lack of machine time beside the two whole
+sign-off runs. For those draws "no draw falls" rests on the change being
+confined to the workload's map data at two lanes.
 
 The list's time
 ---------------
@@ -461,7 +488,7 @@ Not run or not checked
   survivors and the workload's catches, not from new draws.
 - The carry-column estimate is a model of the array (above); the faults
   that rounding hides are not aimed at.
-- Eleven of the twelve seed draws of releases 1.0 and 1.1 were not rerun
+- Eight of the twelve seed draws of releases 1.0 and 1.1 were not rerun
   with the new testbench (above).
 - The survivors listed as argued were not proved, and the seed 3 mutant 1
   at four lanes is caught by no run.
