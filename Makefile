@@ -10,7 +10,7 @@ GRADE_SETTINGS ?=
 # A released layout whose pins the grade takes over
 PIN_REFERENCE ?=
 export PIN_REFERENCE
-LAYOUT_FLOW := flow/setup.tcl $(PNR_HOOKS) $(GRADE_SETTINGS)
+LAYOUT_FLOW := flow/setup.tcl flow/spares.tcl $(PNR_HOOKS) $(GRADE_SETTINGS)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 export BUILD_DIR := $(LAYOUT)
@@ -242,6 +242,7 @@ include mk/ci.mk
 include mk/eco.mk
 include mk/grade.mk
 include mk/lanes4.mk
+include mk/spares.mk
 
 # The lane count that make passes to synthesis and the checks must be the default in the top's RTL, which the
 # sign-off command reads without overrides

@@ -88,6 +88,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+return_to_west_strip
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -35,6 +35,7 @@ detailed_placement -max_displacement $max_displacement
 improve_placement
 keep_in_west_strip
 detailed_placement
+return_to_west_strip
 check_placement -verbose
 
 report_placed_timing "after detailed placement"

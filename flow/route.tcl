@@ -34,6 +34,7 @@ if {[regexp {VIOLATED} $limit_report]} {
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+return_to_west_strip
 check_placement -verbose
 
 # Boxes of the gcells that the last global route overfilled
@@ -134,6 +135,7 @@ report_corner_timing "after detailed route"
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+return_to_west_strip
 check_placement -verbose
 global_route -end_incremental
 detailed_route {*}$route_options

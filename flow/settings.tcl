@@ -102,6 +102,8 @@ set scan_cell_map {
 set synchronizer_patterns {{\.u_sync\.stage1(\$|$)} {u_[a-z]+_reset\.stage1(\$|$)}}
 # Flops kept off both ends of every chain, where a grade clocks them apart from the port registers
 set chain_inner_patterns {}
+# Pitch of the spare cell clusters over the logic regions, where a configuration has them (0 for none)
+set spare_pitch 0
 
 # Bit slices
 # PE n accumulates the SAD of shift (dx, dy) with n = 5 (dy + 2) + (dx + 2), so its columns run in raster order.
@@ -112,6 +114,8 @@ set pe_rows_per_bit 1
 # Rows along each long edge of the PE array that global placement keeps at the guide density
 set pe_edge_rows 6
 set pe_corridor_width 28.8
+# Width at the tracker band's east end that the PE array leaves free, where a configuration asks for it
+set pe_east_margin 0.0
 # The delay line of the tracker's window stands in a region below the PE array, at the slice fill, this far
 # below the array's edge rows
 set window_pattern {^u_tracker\.u_window\.}
@@ -133,9 +137,14 @@ set port_register_fill 0.5
 # Global placement
 # Cells that a configuration keeps inside the west strip, after global placement and again after its improvement
 set strip_cell_pattern {}
+# Distance within which those cells, where a later legalization leaves them in the channel, go back to free sites
+# (0 for none)
+set strip_return_reach 0
 # The west strip fills to about 60% once repaired, and the floorplan sizes its bands around this target.
 # At 0.62 global placement had no room to keep each unit in its band and split the tracker across u_ref1.
 set place_density 0.70
+# Density that global placement keeps, where a configuration sets it apart from the one that sizes the bands
+set global_density $place_density
 set place_seed 1
 
 # Detailed placement

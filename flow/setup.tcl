@@ -134,6 +134,107 @@ proc keep_in_west_strip {} {
   puts "placement: $moved cells moved back inside the west strip"
 }
 
+# Move the cells that a configuration keeps in the west strip, and that a later legalization put in the channel, to
+# the nearest free sites inside the strip
+# Where the strip's edge rows are full, the legalizer takes the first free site past the channel's keep-out.
+proc return_to_west_strip {} {
+  if {$::strip_cell_pattern eq "" || $::strip_return_reach <= 0} {
+    return 0
+  }
+  uplevel #0 [list source $::build_dir/floorplan_regions.tcl]
+  set strip_edge [dbu [lindex $::plan_region(west) 2]]
+  set channel_edge [dbu [lindex $::plan_region(channel) 0]]
+  set east_edge [dbu [lindex $::plan_region(east) 0]]
+  set reach [dbu $::strip_return_reach]
+  set strays {}
+  set taken {}
+  foreach inst [[block] getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] <= $strip_edge - 2 * $reach || [$box xMin] >= $east_edge} {
+      continue
+    }
+    if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && [$box xMax] > $channel_edge &&
+        [regexp $::strip_cell_pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend strays $inst
+    } else {
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {![llength $strays]} {
+    return 0
+  }
+  foreach region [[block] getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [[block] getBlockages] {
+    if {[$blockage getMaxDensity] == 0} {
+      set box [$blockage getBBox]
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set site [dbu $::site_width]
+  set returned 0
+  foreach inst $strays {
+    set box [$inst getBBox]
+    set width [$box getDX]
+    set best ""
+    set best_cost 1e18
+    foreach row [[block] getRows] {
+      set row_box [$row getBBox]
+      set dy [expr {abs([$row_box yMin] - [$box yMin])}]
+      if {$dy > $reach || $dy >= $best_cost || [$row_box xMin] >= $strip_edge} {
+        continue
+      }
+      set hits {}
+      foreach other $taken {
+        lassign $other x0 y0 x1 y1
+        if {$y0 < [$row_box yMax] && $y1 > [$row_box yMin] && $x1 > $strip_edge - $reach - $width} {
+          lappend hits [list $x0 $x1]
+        }
+      }
+      set hits [lsort -integer -index 0 $hits]
+      # Walk west from the strip's edge to the first gap that takes the cell
+      set x [expr {min($strip_edge, [$row_box xMax]) - $width}]
+      set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
+      while {$x >= max([$row_box xMin], $strip_edge - $reach - $width)} {
+        set clash ""
+        foreach hit $hits {
+          lassign $hit x0 x1
+          if {$x0 < $x + $width && $x1 > $x} {
+            set clash $x0
+            break
+          }
+        }
+        if {$clash eq ""} {
+          break
+        }
+        set x [expr {[$row_box xMin] + (($clash - $width - [$row_box xMin]) / $site) * $site}]
+      }
+      if {$x < max([$row_box xMin], $strip_edge - $reach - $width)} {
+        continue
+      }
+      set cost [expr {$dy + ($strip_edge - $x - $width)}]
+      if {$cost < $best_cost} {
+        set best [list $row $x]
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      puts "placement: no free site within [microns $reach] um of the strip's edge for [$inst getName], left in the channel"
+      continue
+    }
+    lassign $best row x
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    lappend taken [list $x [[$row getBBox] yMin] [expr {$x + $width}] [expr {[[$row getBBox] yMin] + [$box getDY]}]]
+    incr returned
+  }
+  puts "placement: $returned cells returned from the channel to free sites in the west strip"
+  return $returned
+}
+
 # Report setup slack, which the slow corner sets
 proc report_placed_timing {label} {
   estimate_parasitics -placement

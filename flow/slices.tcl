@@ -71,11 +71,11 @@ proc slice_width {cells rows limit} {
 # and their nets would otherwise cross the rows of accumulator flops.
 lassign $plan_region(tracker) band_llx band_lly band_urx band_ury
 set band_llx [expr {$band_llx + $port_register_depth}]
-set column_width [snap_down [expr {($band_urx - $band_llx - $pe_corridor_width) / $pe_count}] $site_width]
+set column_width [snap_down [expr {($band_urx - $band_llx - $pe_corridor_width - $pe_east_margin) / $pe_count}] $site_width]
 set bit_height [expr {$pe_rows_per_bit * $row_height}]
 set array_width [expr {$pe_count * $column_width + $pe_corridor_width}]
 set array_lly [row_edge [expr {($band_lly + $band_ury - $pe_bits * $bit_height) / 2}]]
-set array_llx [expr {$band_llx + [snap_down [expr {($band_urx - $band_llx - $array_width) / 2}] $site_width]}]
+set array_llx [expr {$band_llx + [snap_down [expr {($band_urx - $pe_east_margin - $band_llx - $array_width) / 2}] $site_width]}]
 set west_columns [expr {($pe_count + 1) / 2}]
 for {set pe 0} {$pe < $pe_count} {incr pe} {
   set x0 [expr {$array_llx + $pe * $column_width + ($pe < $west_columns ? 0 : $pe_corridor_width)}]

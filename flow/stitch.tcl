@@ -72,6 +72,12 @@ proc loop_order {cells band} {
   return [concat [lmap item $up {lindex $item 2}] [lmap item $down {lindex $item 2}]]
 }
 
+# Add the spare flops, so that they join the chains of their clocks
+if {$spare_pitch > 0} {
+  source [file join $flow_dir spares.tcl]
+  place_spare_flops
+}
+
 # Group the scan flops by clock
 set by_clock(clk) {}
 set by_clock(axi_clk) {}
@@ -203,6 +209,11 @@ foreach inst [[block] getInsts] {
     puts "stitch: removing [$inst getName], which drives nothing"
     odb::dbInst_destroy $inst
   }
+}
+
+# Add the spare gates, after that removal
+if {$spare_pitch > 0} {
+  place_spare_gates
 }
 
 save_stage stitch 1
