@@ -187,3 +187,24 @@ check-footprint-fails:
 	$(call expect_failure,check-footprint-fails: moved_pin,$(FOOTPRINT_CASES)/moved_pin.log,$(call footprint_check,$(FOOTPRINT_CASES)/moved_pin.lef),^footprint: pin pix_valid FAIL: Metal3 shapes differ)
 	@tclsh tests/cases/moved_supply_pin.tcl VDD $(FOOTPRINT_LEF) $(FOOTPRINT_CASES)/moved_supply_pin.lef
 	$(call expect_failure,check-footprint-fails: moved_supply_pin,$(FOOTPRINT_CASES)/moved_supply_pin.log,$(call footprint_check,$(FOOTPRINT_CASES)/moved_supply_pin.lef),^footprint: pin VDD FAIL: TopMetal1 shapes differ)
+
+# Spare cells by kind and region, their ties and their distances from the logic
+# On an ECO's layout SPARE_DEFINITION names the file that gives the used spares' connections.
+SPARE_DEF ?= $(call final_or,$(LAYOUT)/detail.def)
+SPARE_DEFINITION ?=
+spare_report = SPARE_DEF=$(1) SPARE_REGIONS=$(LAYOUT)/floorplan_regions.tcl SPARE_DEFINITION=$(SPARE_DEFINITION) \
+	$(OPENROAD) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_spares.tcl
+
+.PHONY: check-spares check-spares-fails
+
+check-spares: $(SPARE_DEF)
+	$(call run_check,spares,$(CHECKS)/spares/report.log,$(call spare_report,$(SPARE_DEF)))
+
+# An unused spare gate whose output drives the tie net of its cluster must fail
+check-spares-fails: $(SPARE_DEF)
+	@mkdir -p $(CHECKS)/spares_fails
+	@SPARE_DEF=$(SPARE_DEF) BAD_DEF=$(CHECKS)/spares_fails/loaded_spare.def $(OPENROAD) -threads $(CHECK_THREADS) -no_splash \
+		-exit tests/cases/loaded_spare.tcl >$(CHECKS)/spares_fails/loaded_spare.log 2>&1 || \
+		{ tail -20 $(CHECKS)/spares_fails/loaded_spare.log; exit 1; }
+	@grep -h "^loaded_spare: " $(CHECKS)/spares_fails/loaded_spare.log
+	$(call expect_failure,check-spares-fails,$(CHECKS)/spares_fails/report.log,$(call spare_report,$(CHECKS)/spares_fails/loaded_spare.def),^spares: connections FAIL  1 faults: unused spare_00_nand2_1_0/Y drives)

@@ -332,7 +332,12 @@ proc read_netlist_part {corner spef_corner} {
   set unloaded 0
   foreach name [string trim $listing] {
     set pin [get_pins -quiet $name]
-    set net [expr {[llength $pin] ? [get_nets -of_objects $pin] : [get_nets -of_objects [get_ports $name]]}]
+    set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -of_objects [get_ports $name]]}]
+    # A driver without a net, such as a spare gate's open output, has no load
+    if {![llength $net]} {
+      incr unloaded
+      continue
+    }
     if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] || \
         [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
       incr unannotated
