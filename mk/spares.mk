@@ -13,7 +13,7 @@ SPARES_MAKE = $(MAKE) --no-print-directory LAYOUT=$(SPARES) SYNTH_DIR=$(SPARES)/
 	PIN_REFERENCE=$(FINAL)/$(DESIGN_TOP).def
 
 .PHONY: spares-synth spares-place spares-cts spares-route spares-final spares-signoff spares-own-checks spares-worst-paths \
-	spares-picture spares-ci-flow spares-lec spares-early
+	spares-picture spares-ci-flow spares-lec spares-early spares-check-spares-fails
 
 # Synthesis of the patched copy with release 1.0's settings
 spares-synth: eco-src
@@ -49,6 +49,10 @@ spares-signoff: spares-final $(FINAL)/$(DESIGN_TOP).lef
 spares-own-checks: spares-final $(FINAL)/$(DESIGN_TOP).lef
 	@$(SPARES_MAKE) own-checks OWN_CHECKS="$(OWN_CHECKS) check-footprint check-spares" \
 		FOOTPRINT_REFERENCE=$(FINAL)/$(DESIGN_TOP).lef
+
+# The spare report must fail on the base's final layout with a spare gate driving its tie net
+spares-check-spares-fails: spares-final
+	@$(SPARES_MAKE) check-spares-fails
 
 # Synthesis through global placement, equivalence and the early sign-off checks
 spares-ci-flow: eco-src $(FINAL)/$(DESIGN_TOP).def

@@ -334,7 +334,7 @@ proc read_netlist_part {corner spef_corner} {
     set pin [get_pins -quiet $name]
     set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -of_objects [get_ports $name]]}]
     # A driver without a net, such as a spare gate's open output, has no load
-    if {![llength $net]} {
+    if {![llength $net] || $net eq "NULL"} {
       incr unloaded
       continue
     }
