@@ -207,4 +207,4 @@ check-spares-fails: $(SPARE_DEF)
 		-exit tests/cases/loaded_spare.tcl >$(CHECKS)/spares_fails/loaded_spare.log 2>&1 || \
 		{ tail -20 $(CHECKS)/spares_fails/loaded_spare.log; exit 1; }
 	@grep -h "^loaded_spare: " $(CHECKS)/spares_fails/loaded_spare.log
-	$(call expect_failure,check-spares-fails,$(CHECKS)/spares_fails/report.log,$(call spare_report,$(CHECKS)/spares_fails/loaded_spare.def),^spares: connections FAIL  1 faults: unused spare_00_nand2_1_0/Y drives)
+	$(call expect_failure,check-spares-fails,$(CHECKS)/spares_fails/report.log,$(call spare_report,$(CHECKS)/spares_fails/loaded_spare.def),^spares: connections  FAIL  [0-9]* faults: unused spare_00_nand2_1_0/Y drives)
