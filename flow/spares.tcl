@@ -257,6 +257,7 @@ proc place_spare_flops {} {
     incr index
   }
   set ::spare_axi $axi
+  global_connect
   puts "spares: $flops flops in [llength $places] clusters, on the reset nets [$reset_net(clk) getName] and [$reset_net(axi_clk) getName]"
 }
 
@@ -308,5 +309,6 @@ proc place_spare_gates {} {
     incr gates [llength $cells]
     incr index
   }
+  global_connect
   puts "spares: $gates gates in [llength $::spare_places] clusters"
 }

@@ -8,7 +8,7 @@ CI_DEF := $(LAYOUT)/stitch.def
 # Steps, each a make target of its own
 CI_STEPS := ci-model ci-flow ci-lec ci-early check-floorplan check-floorplan-fails \
 	check-scan check-scan-fails check-slices check-slices-fails check-x check-x-fails check-tm2-fails bench-long \
-	lanes4-guard-fails lanes4-ci-flow lanes4-lec lanes4-early lanes4-floorplan-fails
+	lanes4-guard-fails lanes4-ci-flow lanes4-lec lanes4-early lanes4-floorplan-fails spares-ci-flow spares-lec spares-early
 
 .PHONY: ci ci-model ci-lec ci-early ci-signoff
 

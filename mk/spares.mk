@@ -54,15 +54,19 @@ spares-own-checks: spares-final $(FINAL)/$(DESIGN_TOP).lef
 spares-check-spares-fails: spares-final
 	@$(SPARES_MAKE) check-spares-fails
 
-# Synthesis through global placement, equivalence and the early sign-off checks
-spares-ci-flow: eco-src $(FINAL)/$(DESIGN_TOP).def
-	@$(SPARES_MAKE) ci-flow
+# Synthesis through global placement, equivalence and the early sign-off checks, for CI
+# CI lays release 1.0 out only to its stitched placement, whose pins are those of its final layout, so the base takes
+# them from there.
+SPARES_CI_MAKE = $(SPARES_MAKE) PIN_REFERENCE=$(LAYOUT)/stitch.def
 
-spares-lec: eco-src $(FINAL)/$(DESIGN_TOP).def
-	@$(SPARES_MAKE) ci-lec CI_DIR=$(SPARES)/ci
+spares-ci-flow: eco-src $(LAYOUT)/stitch.def
+	@$(SPARES_CI_MAKE) ci-flow
 
-spares-early: eco-src $(FINAL)/$(DESIGN_TOP).def
-	@$(SPARES_MAKE) ci-early CI_DIR=$(SPARES)/ci EARLY_CONFIG=signoff/pda_spares.toml
+spares-lec: eco-src $(LAYOUT)/stitch.def
+	@$(SPARES_CI_MAKE) ci-lec CI_DIR=$(SPARES)/ci
+
+spares-early: eco-src $(LAYOUT)/stitch.def
+	@$(SPARES_CI_MAKE) ci-early CI_DIR=$(SPARES)/ci EARLY_CONFIG=signoff/pda_spares.toml
 
 # Picture of the base's routed layout for its run record
 SPARES_PICTURE := runs/020-spares-layout.png
