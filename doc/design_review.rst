@@ -516,3 +516,70 @@ against the budgets.
      - The estimate takes the lane count (``--lanes 4``) and maps lane
        ``k`` to bank ``k``.
      - The estimate's printed mapping (runs/018)
+
+Review of the release 1.3.1, 1.4 and 1.4.1 plan
+-----------------------------------------------
+
+The plan for the derivative's test gaps (release 1.3.1), the spare-cell base
+(release 1.4) and the metal-only change on it (release 1.4.1) was reviewed
+with the whole plan, the locked limits and the released project, with
+failures looked for in ordinary operation, at limits, errors and mode
+changes, and against the budgets. Release 1.3.1 was found sound. The rows
+P1 to P3, P8 and P10 bear on release 1.4.1 and are covered when that release
+is made. The table gives the rows of release 1.4, and the report's check of
+an ECO's definition file, which P3 asks for, is already in the spare report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 35 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P4
+     - The stitch stage removes every buffer and tie cell whose output drives
+       nothing. Spare buffers and ties made before it would vanish without a
+       message, and a report that checks only connections would still pass.
+     - serious
+     - The spare gates and their ties are created after that removal, in the
+       same stage, so the released layouts keep their cleanup. The spare
+       report fails when a kind's count falls below the plan's.
+     - The spare report's counts by kind on the base's final layout;
+       ``make check-released`` (the four released final DEFs byte-equal)
+   * - P5
+     - A stitched spare flop can end a chain, and a later change may make it
+       a synchronizer's first stage, which would then drive ``scan_out`` as a
+       port register. The checks find first stages only by name.
+     - minor
+     - The spare flops are listed in ``chain_inner_patterns``, so the stitch
+       keeps them off both ends of every chain.
+     - The chain trace of the scan flush on the base's final layout (every
+       chain from ``scan_in`` to ``scan_out``, spare flops included)
+   * - P6
+     - The released-DEF comparison held only releases 1.0 to 1.2, so a
+       shared script change for the spares could alter the derivative's
+       final DEF unseen.
+     - minor
+     - The derivative's sha256 joined the comparison in release 1.3.1,
+       before any shared script changed.
+     - ``make check-released`` in ``make signoff``
+   * - P7
+     - Zero overflow at the first global route in release 1.0's outline is
+       not supported: release 1.0's first route overflows by 1, the grade's
+       by 6.
+     - minor
+     - Global routing ends at zero with release 1.0's adjustments and no
+       reserve given back; the first route's overflow is recorded and aimed
+       at zero.
+     - The routing stage's overflow in each round (runs/020): 7 at the first
+       route, 5 after repair, 0 in the second round
+   * - P9
+     - The plan named ``sg13g2_sdfrbp_1`` (68.9 um2 with an unused Q_N),
+       while the design's scan flop is ``sg13g2_sdfrbpq_1`` (63.5 um2), and
+       a 200 um pitch over the strips takes nearer 45 clusters than 35.
+     - minor
+     - ``sg13g2_sdfrbpq_1``; 35 to 45 clusters of 7,000 to 9,100 um2.
+     - The spare report's counts and area (38 clusters, 8,508 um2); the
+       floorplan check's utilization

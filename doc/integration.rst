@@ -5,8 +5,9 @@ The PDA is a flat hard macro on IHP SG13G2 with two synchronous clocks, a
 core clock ``clk`` and its divide-by-two ``axi_clk``. ``clk`` runs at
 87.5 MHz in releases 1.0 and 1.1 and at 100 MHz in release 1.2, the block's
 second speed grade. The outline is 2,361.12 x 1,481.76 um in releases 1.0
-to 1.2. Release 1.3 adds a four-lane derivative at 87.5 MHz in an outline of
-its own, 2,425.44 x 1,500.66 um.
+to 1.2 and in release 1.4, the spare-cell base for the next mask set.
+Release 1.3 adds a four-lane derivative at 87.5 MHz in an outline of its
+own, 2,425.44 x 1,500.66 um.
 The block routes its signals on Metal2 to Metal5, carries its supply on
 Metal5 and TopMetal1, and leaves TopMetal2 to you. What the block does at its
 ports and registers is given in the interface specification (PDA interface),
@@ -191,12 +192,107 @@ changes only the testbench and its cases, so that the derivative's tests
 reach the output stage's spare entry and the lanes' upper carry columns.
 Nothing in your integration changes.
 
+Release 1.4: the spare-cell base
+--------------------------------
+
+Release 1.4 is the layout to take for the next mask set of the 87.5 MHz
+two-lane block. It has release 1.1's function, clocks, modes, corners, port
+budgets and tracker latency, in release 1.0's footprint: the same outline,
+pins, pin order and supply pins, so it drops into the place of releases 1.0
+to 1.2 without a change to your floorplan. ``make check-footprint`` compares
+its LEF with release 1.0's, supply pins included. Inside the outline it is a
+new layout with spare cells spread over the logic, so that a change found
+after the base layers are made can be made in metal alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.1
+     - Release 1.4 base
+   * - Views
+     - build/pda_eco1/final
+     - build/pda_spares/final
+   * - Views built by
+     - ``make eco-final``
+     - ``make spares-final``
+   * - Signed off by
+     - ``make eco-signoff``
+     - ``make spares-signoff``, which ``make signoff`` also runs
+   * - Sign-off configuration
+     - signoff/pda_eco1.toml
+     - signoff/pda_spares.toml
+   * - Scan flip-flops, chains
+     - 6,464 on eight chains
+     - 6,512 on eight chains, the 48 spare flops included: seven of 826 to
+       829 on ``clk``, one of 712 on ``axi_clk``
+
+The spares stand in 38 clusters on a grid of about 200 um over the west
+strip, the channel and the east strip, clear of the slice regions, the
+macros' halos and the keep-outs. Each cluster holds two each of
+``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_1``, one each of
+``sg13g2_a21oi_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_4``
+and ``sg13g2_dlygate4sd3_1``, one ``sg13g2_sdfrbpq_1`` on ``clk`` and its
+``sg13g2_tielo`` cells. The five clusters over the AXI slave add two
+``sg13g2_sdfrbpq_1`` on ``axi_clk`` and a second delay cell each. The names
+begin with ``spare_`` and the cluster's number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Kind
+     - Total
+     - West strip
+     - Channel
+     - East strip
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, each
+     - 76
+     - 48
+     - 16
+     - 12
+   * - ``sg13g2_a21oi_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``,
+       ``sg13g2_buf_4``, each
+     - 38
+     - 24
+     - 8
+     - 6
+   * - ``sg13g2_dlygate4sd3_1``
+     - 43
+     - 29
+     - 8
+     - 6
+   * - ``sg13g2_sdfrbpq_1`` on ``clk``
+     - 38
+     - 24
+     - 8
+     - 6
+   * - ``sg13g2_sdfrbpq_1`` on ``axi_clk``
+     - 10
+     - 10
+     - 0
+     - 0
+   * - ``sg13g2_tielo``
+     - 152
+     - 96
+     - 32
+     - 24
+
+The spare gates have their inputs tied low and their outputs open, and are
+fixed and dont_touch. The spare flops are clocked and reset with their
+domain's registers, have their data input tied low and sit inside the scan
+chains, never at either end, so a change that uses one keeps full scan. The
+spares come to 8,508 um2 of the 727,466 um2 of cells. Your test patterns
+come from the base's own netlist, and the spare flops shift like any other
+flop of their chain.
+
 Views
 -----
 
 ``make signoff`` builds the views of every release from a clean checkout,
 each in a folder of its own (Release 1.2: the 100 MHz grade, Release 1.3:
-the four-lane derivative). Release 1.0's are in
+the four-lane derivative, Release 1.4: the spare-cell base). Release 1.0's are in
 build/pda/final, and the views of run 012 are its signed-off ones.
 
 .. list-table::

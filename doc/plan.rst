@@ -806,3 +806,178 @@ The mutant draws on the four-lane copy follow the rules of release 1.2.1:
 seeds 1 to 3 develop the tests, then seeds 4 to 6 are drawn once each with
 the final testbench and kept as they came before any of their survivors is
 answered.
+
+Release 1.4: spare-cell base
+----------------------------
+
+Release 1.4 is the base for the next mask set of the 87.5 MHz two-lane
+block. It has release 1.1's function, laid out afresh in release 1.0's
+outline and pins, with clusters of spare cells over the logic, so that a
+change found after the base layers are made can be made in metal alone.
+Releases 1.0 to 1.3 stay as they are, and ``make check-released`` compares
+their final DEFs with their released sha256 after every change to a shared
+flow script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Spare-cell base (release 1.4)
+   * - Design description, sign-off configuration
+     - eco/pda_eco1.json; signoff/pda_eco1.toml
+     - pda_spares.json; signoff/pda_spares.toml, with the locked limits of
+       release 1.0
+   * - Sources
+     - release 1.0's RTL with the release 1.1 patch, in build/pda_eco1/src
+     - the same copy, unchanged
+   * - Constraints
+     - constraints/func.sdc, constraints/shift.sdc
+     - constraints/func_spares.sdc and constraints/shift_spares.sdc, which
+       read those two and add a clock-path transition limit of 150 ps
+   * - Layout
+     - release 1.0's routed database with the ECO
+     - new, by the shared flow with flow/settings_spares.tcl, in
+       build/pda_spares
+   * - Outline, pins, pin order
+     - release 1.0's
+     - release 1.0's, held by the frozen table and by the footprint check of
+       the LEF, supply pins included
+
+Synthesis keeps release 1.0's settings. The pins are taken over from release
+1.0's final layout, as for the 100 MHz grade, and the floorplan's bands keep
+release 1.0's sizing, because they place the reference macros and with them
+the TopMetal1 supply pins of the footprint.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+The clusters stand on a grid over the three logic regions. Each region is
+cut into columns and rows of about 200 um, and a cluster stands at the centre
+of each grid cell, or at the nearest place in the same cell whose box (36 um
+by four rows) touches no slice region, macro halo, keep-out or density guide
+of 50% or less. The corner of a grid cell is then at most half its diagonal
+from the cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 16 16 16
+
+   * - Region
+     - Size (um)
+     - Grid
+     - Grid cell (um)
+     - Farthest corner (um)
+   * - West strip
+     - 700.32 x 1,466.64
+     - 4 x 7
+     - 175.1 x 209.5
+     - 136.5
+   * - Channel
+     - 1,576.00 x 183.00
+     - 8 x 1
+     - 197.0 x 183.0
+     - 134.4
+   * - East strip
+     - 62.72 x 1,466.64
+     - 1 x 7
+     - 62.7 x 209.5
+     - 109.4
+
+Of the 43 grid cells, five hold no cluster: the four across the tracker's PE
+array, its edge bands and the window region, and the one of the east strip
+that the Stokes and mirror port registers fill. That leaves 38 clusters,
+within the plan's 35 to 45. Logic in the PE rows is therefore up to about
+170 um from the nearest cluster, which the spare report measures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Cluster cell
+     - Count
+     - Width (um)
+     - Area (um2)
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - 10.56
+     - 39.92
+   * - ``sg13g2_a21oi_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``,
+       ``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1``
+     - 1 each
+     - 19.20
+     - 72.58
+   * - ``sg13g2_sdfrbpq_1`` on ``clk``
+     - 1
+     - 16.80
+     - 63.50
+   * - ``sg13g2_tielo`` (three for the gates' 20 inputs at a fanout of 8, one
+       for the flop's data input)
+     - 4
+     - 7.68
+     - 29.03
+   * - Cluster
+     - 15
+     - 54.24
+     - 205.03
+   * - Over the AXI slave: two ``sg13g2_sdfrbpq_1`` on ``axi_clk`` and a
+       second ``sg13g2_dlygate4sd3_1``
+     - 3 more
+     - 37.92
+     - 143.34
+
+A cluster counts as over the AXI slave when at least 5% of the slave's 719
+registers lie nearer to it than to any other cluster. On this layout that
+gives five clusters, so there are 10 ``axi_clk`` spare flops and 10 delay
+cells in that area, against the plan's eight and four. The 38 clusters come
+to 33 x 205.03 + 5 x 348.37 = 8,508 um2, 0.64 points of utilization. Release
+1.1 holds 714,482 um2 (53.6%), and the floorplan check's 55% of the
+1,332,151 um2 of free area allows 732,683 um2, so the spares and the new
+layout's own spread share about 18,200 um2.
+
+Spare gates and their tie cells are created in the stitch stage after its
+removal of tie cells and buffers that drive nothing, so the released layouts
+run the same cleanup as before. They are placed on legal sites, fixed and
+dont_touch. The spare flops are created earlier in the same stage, after
+global placement and before the chains are stitched, with their clock pin on
+the clock port's net and their reset pin on the net that resets most of that
+clock's registers, the output of its reset synchronizer. The clock trees are
+then built with them as sinks, so a later change touches no tree. Their data
+input is tied low, and they are stitched by location into the chains of
+their clock. The stitch keeps them off both ends of every chain
+(``chain_inner_patterns``), because a later change may make one a
+synchronizer's first stage. The spare flops are left free and not
+dont_touch, because the tree builder moves its sinks.
+
+Placement in release 1.0's outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base takes over the derivative's lessons. The clock trees are built to
+the 150 ps clock-path limit, and the ``axi_clk`` balancing chain is made of
+``sg13g2_buf_8``, the buffer that drives the tree below it. The tracker is
+held in the west strip. A keep-out holds the first 48 um of the channel
+clear, every tracker cell that global placement leaves in the channel goes
+back to the strip's edge, and any that a later legalization leaves in the
+channel goes to the nearest free site in the strip, within 150 um. Global
+routing keeps release 1.0's adjustments everywhere.
+
+Release 1.0's west strip is 64 um narrower than the derivative's, and with
+the whole tracker in it the strip holds about 61% of its free area in cells.
+Three placement settings of the base differ from release 1.0's for that
+reason, each judged at the first global route (runs/020):
+
+* Global placement aims at a density of 0.76 instead of 0.70. At 0.70 it put
+  the divider up to 420 um into the channel and about 700 tracker cells had
+  to go back to the strip's edge.
+* The minimum's band above the PE array is guided to 80% instead of 60%. At
+  60% its cells and the last PE columns' adders were pushed into the
+  channel, and moved back they crowded the corner beside ``u_bank0``.
+* The PE array stops 36 um short of the strip's east edge. The wires between
+  the strip's north half and the channel come down that edge, and with the
+  array reaching it the gcells at the array's north-east corner needed 118%
+  of their vertical tracks.
+
+The first global route still overflows by 7 gcells at that corner, and the
+routing stage's second round after repair ends at zero without giving back
+any reserve. Every new setting of the shared flow defaults to the released
+behaviour, so the released final DEFs stay byte-equal.

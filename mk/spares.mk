@@ -13,7 +13,8 @@ SPARES_MAKE = $(MAKE) --no-print-directory LAYOUT=$(SPARES) SYNTH_DIR=$(SPARES)/
 	PIN_REFERENCE=$(FINAL)/$(DESIGN_TOP).def
 
 .PHONY: spares-synth spares-place spares-cts spares-route spares-final spares-signoff spares-own-checks spares-worst-paths \
-	spares-picture spares-ci-flow spares-lec spares-early spares-check-spares-fails
+	spares-picture spares-ci-flow spares-lec spares-early spares-check-spares-fails \
+	spares-cluster-picture
 
 # Synthesis of the patched copy with release 1.0's settings
 spares-synth: eco-src
@@ -79,3 +80,17 @@ $(SPARES_PICTURE): $(SPARES)/final/$(DESIGN_TOP).def flow/picture.tcl
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=3.5 \
 		$(OPENROAD) -no_splash -exit flow/picture.tcl >$(SPARES)/logs/picture_routed.log 2>&1 || \
 		{ tail -20 $(SPARES)/logs/picture_routed.log; exit 1; }
+
+# Picture of the placed layout with the spare clusters highlighted
+# Highlights are drawn only by the layout viewer's window, which runs here without a display.
+SPARES_CLUSTER_PICTURE := runs/020-spares-clusters.png
+
+spares-cluster-picture: spares-place
+	@$(MAKE) --no-print-directory $(SPARES_CLUSTER_PICTURE)
+
+$(SPARES_CLUSTER_PICTURE): $(SPARES)/detail.def flow/spares_picture.tcl
+	@echo "pictures: $@"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=3.3 \
+		$(OPENROAD) -gui -no_splash -exit flow/spares_picture.tcl >$(SPARES)/logs/picture_clusters.log 2>&1 || \
+		{ tail -20 $(SPARES)/logs/picture_clusters.log; exit 1; }
+	@grep -h "^picture: " $(SPARES)/logs/picture_clusters.log
