@@ -59,3 +59,18 @@ pda_lanes4,setup_slack_ns,1.03505
 pda_lanes4,synth_cells,35819
 pda_lanes4,timed_endpoints,34964
 pda_lanes4,wire_length_um,2.82735e+06
+pda_spares,bench_demod_cycles,32772
+pda_spares,bench_tracker_latency,10
+pda_spares,cell_area_um2,727466
+pda_spares,core_area_um2,3.44039e+06
+pda_spares,die_area_um2,3.49861e+06
+pda_spares,excepted_endpoints,7720
+pda_spares,exceptions,8
+pda_spares,hold_slack_ns,0.119392
+pda_spares,max_delays_ns,25
+pda_spares,period_ns,11.43
+pda_spares,power_mw,24.076
+pda_spares,setup_slack_ns,1.13936
+pda_spares,synth_cells,30927
+pda_spares,timed_endpoints,34348
+pda_spares,wire_length_um,2.45191e+06
