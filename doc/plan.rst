@@ -887,8 +887,9 @@ from the cluster.
 Of the 43 grid cells, five hold no cluster: the four across the tracker's PE
 array, its edge bands and the window region, and the one of the east strip
 that the Stokes and mirror port registers fill. That leaves 38 clusters,
-within the plan's 35 to 45. Logic in the PE rows is therefore up to about
-170 um from the nearest cluster, which the spare report measures.
+within the plan's 35 to 45. The PE adders beside the array are therefore up
+to about 250 um from the nearest cluster, more than the 150 um that the
+grid gives elsewhere, which the spare report measures (runs/020).
 
 .. list-table::
    :header-rows: 1

@@ -272,6 +272,61 @@ runs/020-spares-layout.png (``make spares-picture``).
 .. image:: 020-spares-clusters.png
    :width: 640
 
+Sign-off
+--------
+
+``make spares-signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` from a clean
+checkout of commit 33625b3 rebuilt release 1.0's layout, the patched copy and
+the base, and signed the base off in 33 minutes (the final DEF is the same
+as the one above):
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    4 of 4 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pda_spares: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The stitched spare flops pass ``equiv``, ``rtl`` and ``crossings``, so they
+stay in the chains. Its figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Sign-off of the base
+   * - Setup, slow corner
+     - +1.139 ns, ``u_bank2`` read into ``u_cap2.cap_q[18]``
+   * - Hold, fast corner
+     - +0.119 ns, ``u_bank_rmw.addr_q[0]`` into ``u_bank2``'s address
+   * - Shift mode, slow and fast
+     - +9.59 ns (``rst_n`` to ``spare_32_flop``'s reset, recovery),
+       +0.135 ns
+   * - Port skew
+     - 0.129 ns (``clk``), 0.017 ns (``axi_clk``)
+   * - Clock slew at the registers' clock pins, typical corner
+     - 94.5 ps
+   * - Cells at synthesis, registers
+     - 30,927, 6,464
+   * - Standard-cell area
+     - 727,466 um2
+   * - IR drop
+     - VDD 0.385%, VSS 0.383%
+   * - Power on the workload, typical corner
+     - 24.08 mW
+   * - Mutants, default draw
+     - 28 of 30, 19 of 20 in control logic
+   * - Coverage
+     - 100% of lines and branches
+
 Released layouts
 ----------------
 

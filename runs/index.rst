@@ -201,3 +201,12 @@ Slack is at the slow corner for setup and at the fast corner for hold, with
      - 0
      - 35,819
      - 783,745
+   * - 020-spare-base
+     - Release 1.4, whole sign-off of the spare-cell base
+     - 1.139
+     - 0
+     - 0.119
+     - 0 (7 at the first route)
+     - 0
+     - 30,927
+     - 727,466
