@@ -344,6 +344,25 @@ compared the four released final DEFs, rebuilt from the changed scripts:
    released: build/pda_lanes4/final/pda_top.def sha256 88e51bfc... as released
    RELEASED PASS: every released final DEF is byte-equal
 
+The kit's extra DRC rules
+-------------------------
+
+signoff/pda_spares_extra_rules.toml differs from signoff/pda_spares.toml only
+in ``[decks] extra_rules = true`` and its comments. It ran once, with
+``--only drc``, a folder of its own and three cores beside the release run,
+on the base's final layout (DEF sha256 44d9e396..., GDS 990b6582...):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3513 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck: ran 862 KLayout rules; gds/wires: 0 shapes of the database are missing from the GDS
+
+Each of the deck's six parts reported "Number of DRC errors for maximum rule
+set: 0", so the spare clusters and their tie cells break none of the extra
+rules either.
+
 Not checked
 -----------
 
@@ -351,4 +370,5 @@ The experiments were judged at global route only; none but the last went
 to a final layout. The first global route of the base still overflows by 7
 gcells, so P7's aim of zero at the first route is not met; the routing
 stage's second round reaches zero without any reserve given back. The
-kit's extra DRC rules were not run on the base.
+kit's density rules were not run, as for the released layouts, since no
+metal fill is drawn.
