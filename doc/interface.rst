@@ -59,6 +59,13 @@ register reads 4 in its lanes field, and it demodulates a map in 16,384
 cycles, one word every cycle (Stokes stream). Every other count of cycles,
 the tracker's latency among them, is the same as in the two-lane releases.
 
+Release 1.4 is a new layout of the 87.5 MHz grade with release 1.1's
+function. Release 1.4.1 changes its function in one point: a tracker result
+whose minimum lies on the border of the search grid is not sent to the
+mirror, and ``ERROR`` bit 5 (BORDER) records each such result (Latency).
+Every earlier release, the four-lane derivative among them, sends these
+results and has no bit 5 in ``ERROR``.
+
 Ports
 -----
 
@@ -478,6 +485,18 @@ received whole. The patch is whole when every region pixel up to position
 726th region pixel of the frame. Otherwise ``mir_valid`` stays low for that
 frame, and ``TRK_RESULT`` shows the result with its SENT bit low.
 
+In release 1.4.1 a result is also not sent when its minimum lies on the
+border of the grid in either axis (BORDER_X or BORDER_Y set), because the
+offset in that axis was not measured and the true minimum may lie beyond two
+pixels. ``mir_valid`` then stays low, ``mir_x`` and ``mir_y`` keep the last
+sent shift, and ``TRK_RESULT`` shows the result with SENT low and its BORDER
+bits set. When such a result would otherwise have been sent (the live
+reference complete and the patch whole), ``ERROR.BORDER`` is set in cycle 10,
+the cycle in which the result reaches ``TRK_RESULT``. A result that is not
+sent for another reason never sets ``ERROR.BORDER``, whatever its BORDER
+bits. A result off the border is sent with the latency above, as in the
+earlier releases.
+
 References and swap
 ~~~~~~~~~~~~~~~~~~~
 
@@ -607,7 +626,8 @@ Register map
      - RW1C
      - 0
      - Sticky: bit 0 EARLY_SOF, bit 1 STRAY, bit 2 GAP, bit 3 REGION_CUT,
-       bit 4 SWAP_REFUSED. Writing 1 to a bit clears it.
+       bit 4 SWAP_REFUSED, bit 5 BORDER (release 1.4.1 only). Writing 1 to
+       a bit clears it.
    * - 0x10
      - ``NFRAMES``
      - RW
@@ -670,7 +690,8 @@ bit of ``s_axi_wdata``, in the range check as well as in the value stored.
 This holds for ``NFRAMES``, ``PATCH`` (bits 15:10 and 31:26 lie outside COL
 and ROW), ``IDLE``, ``MATRIX``, ``CMD`` and ``ERROR``. A write of 0x21 to
 ``NFRAMES``, for example, is accepted and stores 1, while a write of 0x20 is
-refused, because its field is 0. A configuration register reads 0 in every
+refused, because its field is 0. The field of ``ERROR`` is bits 4:0, and
+bits 5:0 in release 1.4.1. A configuration register reads 0 in every
 bit outside its fields, except ``MATRIX``, whose bits 31:18 repeat bit 17. A
 write to ``CMD`` or ``ERROR`` whose field bits are all 0 gets the response of
 any other write to that register and has no effect.
@@ -707,6 +728,10 @@ sooner (the earlier value up to n = 5, the new one from n = 8).
      - The cycle in which ``mir_valid`` is high for the result, cycle 10 of
        the tracker latency. A result that is not sent reaches the core's
        ``TRK_RESULT`` in the same cycle.
+   * - ``ERROR.BORDER`` (release 1.4.1)
+     - Cycle 10 of the withheld result, the same cycle 0 as its
+       ``TRK_RESULT``, so a read shows both or neither within the freedom
+       below.
    * - ``FRAMES``, ``DISCARDS``
      - For a frame that is counted or discarded, the second cycle after the
        transfer of its last pixel.
