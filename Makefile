@@ -59,8 +59,11 @@ $(eval $(call layout_stage,detail,$(LAYOUT)/stitch.odb,Detailed))
 $(eval $(call layout_stage,cts,$(LAYOUT)/detail.odb,Clock))
 $(eval $(call layout_stage,route,$(LAYOUT)/cts.odb,Clock Routing))
 endif
+# In a metal-only ECO's folder the ECO makes final.odb from another layout's final DEF.
+ifndef METAL_ECO_FOLDER
 $(eval $(call layout_stage,fill,$(LAYOUT)/route.odb,Fill))
 $(eval $(call layout_stage,final,$(LAYOUT)/fill.odb,Fill))
+endif
 $(LAYOUT)/stitch.def: $(LAYOUT)/stitch.odb ;
 $(LAYOUT)/detail.def: $(LAYOUT)/detail.odb ;
 

@@ -208,6 +208,11 @@ set placed_utilization_tolerance 0.05
 set region_density_limit 0.65
 set west_strip_minimum 620.0
 
+# Metal ECO
+# A metal-only change keeps the masks of Via4 and every layer above it, and routes its nets below them.
+set metal_eco_held_layers {Via4 Metal5 TopVia1 TopMetal1}
+set metal_eco_layers Metal2-Metal4
+
 # Speed grade
 # A speed grade's layout reads its own settings after these, from the file that GRADE_SETTINGS names.
 if {[info exists env(GRADE_SETTINGS)] && $env(GRADE_SETTINGS) ne ""} {
