@@ -104,13 +104,13 @@ SIGNOFF_CORES ?= 4
 # Extra options of the sign-off command, such as --record or --release
 SIGNOFF_FLAGS ?=
 
-# Release 1.0, the ECO of release 1.1, the 100 MHz grade, the four-lane derivative and the spare-cell base side by
-# side, each on four cores, and then the released final layouts against their recorded checksums
+# Release 1.0, the ECO of release 1.1, the 100 MHz grade, the four-lane derivative, the spare-cell base and its metal
+# ECO side by side, each on four cores, and then the released final layouts against their recorded checksums
 # Each one's lines are shown once it ends, and every one runs to its end whatever the others give.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -j5 -k --output-sync=target signoff-release eco-signoff grade-signoff lanes4-signoff \
-		spares-signoff || status=1; \
+	$(MAKE) --no-print-directory -j6 -k --output-sync=target signoff-release eco-signoff grade-signoff lanes4-signoff \
+		spares-signoff eco2-signoff || status=1; \
 	$(MAKE) --no-print-directory check-released || status=1; \
 	exit $$status
 

@@ -149,8 +149,10 @@ foreach edit $edits {
   $iterm connect $net_by_name($net_name)
 }
 
-# Drop the wires of every changed net, and the nets that are left without a load
-set dropped 0
+# Drop the wires of every changed net
+# A tie net that the used spares leave without a load keeps its tie cell, which then drives nothing, as the unused
+# spares' outputs do.
+set unloaded 0
 set routed {}
 foreach name [concat $changed $new_nets] {
   set net $net_by_name($name)
@@ -159,16 +161,16 @@ foreach name [concat $changed $new_nets] {
     odb::dbWire_destroy $wire
   }
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
+    set pins [$net getITerms]
+    if {[llength $pins] != 1 || ![string match sg13g2_tie* [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+      error "metal_eco: $name is left with [llength $pins] pins and no tie cell"
     }
-    odb::dbNet_destroy $net
-    incr dropped
+    incr unloaded
     continue
   }
   lappend routed $name
 }
-puts "metal_eco: [llength $new_nets] new nets, [llength $changed] nets of the base changed, $dropped left without a load and removed"
+puts "metal_eco: [llength $new_nets] new nets, [llength $changed] nets of the base changed, $unloaded tie nets left without a load"
 
 # Check that every used spare and changed net has one driver
 foreach name $routed {

@@ -17,7 +17,7 @@ CI_STEPS := ci-model ci-flow ci-lec ci-early check-floorplan check-floorplan-fai
 # background checks both read them.
 ci:
 	@mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory eco-src lanes4-src
+	@$(MAKE) --no-print-directory eco-src lanes4-src eco2-src
 	@echo "ci: sign-off function checks started in the background, log $(CI_DIR)/signoff.log"
 	@( $(MAKE) --no-print-directory ci-signoff >$(CI_DIR)/signoff.log 2>&1; echo $$? >$(CI_DIR)/signoff.status ) & \
 	passed=0; failed=0; missed=""; \
@@ -41,20 +41,22 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Model tests of release 1.0, and of the patched copy of release 1.1
-ci-model: eco-src
+# Model tests of release 1.0, of the patched copy of release 1.1 and of the doubly patched copy of release 1.4.1
+ci-model: eco-src eco2-src
 	python3 -m pytest -q -p no:cacheprovider model
 	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
+	cd $(ECO2_SRC) && python3 -m pytest -q -p no:cacheprovider model
 
-# Lock, design, testbench and coverage of release 1.0, the same with mutants for the patched RTL of release 1.1,
-# and lock, design and testbench of the 100 MHz grade and of the four-lane derivative, by the sign-off command
-# The patched RTL differs from release 1.0's in the AXI slave alone, so its mutants cover both, the grade runs
-# that RTL at its own clock, and the derivative at four lanes. The four run side by side, the mutants on most of
-# the threads.
-CI_CONFIGURATIONS := pda:lock,design,bench,coverage:2 pda_eco1:lock,design,bench,coverage,mutants:$(CI_SIGNOFF_THREADS) \
-	pda_100:lock,design,bench:1 pda_lanes4:lock,design,bench:1
+# Lock, design, testbench and coverage of release 1.0 and of the patched RTL of release 1.1, the same with mutants
+# for the doubly patched RTL of release 1.4.1, and lock, design and testbench of the 100 MHz grade and of the four-lane
+# derivative, by the sign-off command
+# The doubly patched RTL holds release 1.1's with the change in the tracker and the slave, so its mutants cover
+# release 1.1's too, the grade runs release 1.1's RTL at its own clock, and the derivative at four lanes. The five
+# run side by side, the mutants on most of the threads.
+CI_CONFIGURATIONS := pda:lock,design,bench,coverage:2 pda_eco1:lock,design,bench,coverage:2 \
+	pda_eco2:lock,design,bench,coverage,mutants:$(CI_SIGNOFF_THREADS) pda_100:lock,design,bench:1 pda_lanes4:lock,design,bench:1
 
-ci-signoff: eco-src lanes4-src
+ci-signoff: eco-src lanes4-src eco2-src
 	@for entry in $(CI_CONFIGURATIONS); do \
 		name=$${entry%%:*}; rest=$${entry#*:}; checks=$${rest%%:*}; threads=$${rest##*:}; \
 		( env -u SCAN_EN_FREE signoff run signoff/$$name.toml --only $$checks -j $$threads --out $(CI_DIR)/signoff-$$name \
