@@ -10,12 +10,12 @@ foreach lef $macro_lefs {
 read_def $env(PICTURE_DEF)
 set block [ord::get_db_block]
 
-# Read the cells that the ECO added from its report
+# Read the cells that the ECO added or the spares that it used from its report
 set in [open $env(PICTURE_REPORT)]
 set added {}
 set section {}
 foreach line [split [read $in] "\n"] {
-  if {[regexp {^cells added} $line]} {
+  if {[regexp {^(cells added|spares used)} $line]} {
     set section added
   } elseif {[regexp {^\S} $line]} {
     set section {}

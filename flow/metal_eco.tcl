@@ -185,8 +185,19 @@ foreach name $routed {
   }
 }
 
-# Write the connected layout and the nets to route
+# Write the connected layout, the nets to route and the spares used
 write_def $build_dir/metal_eco.def
+file mkdir $build_dir/reports
+set out [open $build_dir/reports/eco.txt w]
+puts $out "spares used [llength $spares_used]"
+foreach name $spares_used {
+  puts $out "  $name [[$cell_by_name($name) getMaster] getName]"
+}
+puts $out "nets routed [llength $routed]"
+foreach name $routed {
+  puts $out "  $name"
+}
+close $out
 set out [open $build_dir/metal_eco_nets.txt w]
 puts $out [join $routed "\n"]
 close $out

@@ -116,6 +116,37 @@ check-tm2-fails:
 	@$(PYTHON_EXE) tests/cases/tm2_lines.py $(CHECKS)/tm2_fails/tm2_lines.gds
 	$(call expect_failure,check-tm2-fails,$(CHECKS)/tm2_fails/check.log,TM2_GDS=$(CHECKS)/tm2_fails/tm2_lines.gds $(PYTHON_EXE) scripts/check_tm2.py,TM2.bR FAIL. 3.00 um apart)
 
+# GDS layers that an ECO changes, against the layout that it starts from
+# Both layouts are given by hand, such as release 1.4's final GDS and release 1.4.1's.
+MASK_BASE ?=
+MASK_GDS ?=
+# Front-end layers of the kit and the wires from Via4 up, which a metal-only ECO reuses
+MASK_HELD ?= Activ GatPoly Cont NWell PWell nBuLay ThickGateOx nSD pSD SalBlock Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+
+.PHONY: check-masks check-masks-fails
+
+# Stop when a layout is not given
+# $(1) target, $(2) variable, $(3) example
+mask_given = @[ -n "$(strip $($(2)))" ] || { echo "$(1): $(2) is empty, give it a final GDS such as $(3)"; exit 1; }
+
+# Compare two layouts layer by layer
+# The map names the DEF layers and the kit's layer properties name the rest.
+# $(1) base GDS, $(2) changed GDS, $(3) held layers
+mask_diff = $(PYTHON_EXE) scripts/diff_gds_layers.py --base $(1) --changed $(2) --map $(PLATFORM_DIR)/sg13g2.map \
+	--properties $(PLATFORM_DIR)/sg13g2.lyp --top $(DESIGN_TOP) --held $(3)
+
+check-masks:
+	$(call mask_given,check-masks,MASK_BASE,$(SPARES)/final/$(DESIGN_TOP).gds)
+	$(call mask_given,check-masks,MASK_GDS,$(ECO2)/final/$(DESIGN_TOP).gds)
+	$(call run_check,masks,$(CHECKS)/masks/check.log,$(call mask_diff,$(MASK_BASE),$(MASK_GDS),$(MASK_HELD)))
+
+# A 2 um Metal5 square added to the base's top cell must fail on Metal5 alone
+check-masks-fails:
+	$(call mask_given,check-masks-fails,MASK_BASE,$(SPARES)/final/$(DESIGN_TOP).gds)
+	@mkdir -p $(CHECKS)/masks_fails
+	@$(PYTHON_EXE) tests/cases/extra_metal5.py $(MASK_BASE) $(DESIGN_TOP) $(CHECKS)/masks_fails/extra_metal5.gds
+	$(call expect_failure,check-masks-fails,$(CHECKS)/masks_fails/check.log,$(call mask_diff,$(MASK_BASE),$(CHECKS)/masks_fails/extra_metal5.gds,Via4 Metal5 TopVia1 TopMetal1),^MASKS FAIL: Metal5 differ$$)
+
 # Insertion delay and skew of both trees at both corners and their balance, and the slew at every clock pin
 # in each mode at the slow, fast and typical corners
 # The constraints are read as sign-off reads them, with scan_en held. The script runs itself again for the shift mode.

@@ -48,7 +48,8 @@ ECO2_MAKE = $(MAKE) --no-print-directory LAYOUT=$(ECO2) NETLIST=$(ECO2_NETLIST) 
 	DESIGN_JSON=$(ECO2_DESIGN) FUNC_SDC=$(SPARES_SDC) SHIFT_SDC=$(SPARES_SHIFT_SDC) GRADE_SETTINGS=$(SPARES_SETTINGS) \
 	ECO_FOLDER=1 METAL_ECO_FOLDER=1 SPARE_DEFINITION=$(ECO2_DEFINITION)
 
-.PHONY: eco2-final eco2-signoff eco2-own-checks eco2-check-spares-fails eco2-miswired-spare
+.PHONY: eco2-final eco2-signoff eco2-own-checks eco2-check-spares-fails eco2-miswired-spare eco2-picture \
+	eco2-check-masks-fails
 
 # The ECO's stages in its own folder: connect the spares, route the changed nets alone, then splice and check
 # Each stage is redone when the content of what it reads changes.
@@ -98,10 +99,17 @@ eco2-signoff: eco2-final
 		$(MAKE) --no-print-directory eco2-own-checks || status=1; \
 		exit $$status
 
-# The ECO's own checks add the footprint against the base's LEF and the spare report with its definition
+# The ECO's own checks add the footprint against the base's LEF, the spare report with its definition and the
+# masks that it keeps
+ECO2_MASKS = MASK_BASE=$(SPARES)/final/$(DESIGN_TOP).gds MASK_GDS=$(ECO2)/final/$(DESIGN_TOP).gds
+
 eco2-own-checks: eco2-final
-	@$(ECO2_MAKE) own-checks OWN_CHECKS="$(OWN_CHECKS) check-footprint check-spares" \
-		FOOTPRINT_REFERENCE=$(SPARES)/final/$(DESIGN_TOP).lef
+	@$(ECO2_MAKE) own-checks OWN_CHECKS="$(OWN_CHECKS) check-footprint check-spares check-masks" \
+		FOOTPRINT_REFERENCE=$(SPARES)/final/$(DESIGN_TOP).lef $(ECO2_MASKS)
+
+# The mask comparison must fail on the base's GDS with one Metal5 square added
+eco2-check-masks-fails: spares-final
+	@$(ECO2_MAKE) check-masks-fails $(ECO2_MASKS)
 
 # The spare report must fail on the ECO's final layout with a used spare wired otherwise than its definition
 eco2-check-spares-fails: eco2-final
@@ -114,3 +122,18 @@ eco2-miswired-spare:
 		{ tail -20 $(CHECKS)/spares_fails/miswired_spare.log; exit 1; }
 	@grep -h "^miswired_spare: " $(CHECKS)/spares_fails/miswired_spare.log
 	$(call expect_failure,eco2-check-spares-fails,$(CHECKS)/spares_fails/miswired_report.log,$(call spare_report,$(CHECKS)/spares_fails/miswired_spare.def),^spares: connections  FAIL  2 faults: spare_19_mux2_1_0/A0 is on)
+
+# Picture of the ECO's region, with the spares that it uses highlighted
+# Highlights are drawn only by the layout viewer's window, which runs here without a display.
+ECO2_PICTURE := runs/021-eco2-region.png
+
+eco2-picture: eco2-final
+	@$(MAKE) --no-print-directory $(ECO2_PICTURE)
+
+$(ECO2_PICTURE): $(ECO2)/final/$(DESIGN_TOP).def flow/eco_picture.tcl
+	@echo "pictures: $@"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_REPORT=$(ECO2)/reports/eco.txt PICTURE_FILE=$@ \
+		PICTURE_RESOLUTION=0.5 PICTURE_MARGIN=20 PICTURE_RADIUS=300 \
+		$(OPENROAD) -gui -no_splash -exit flow/eco_picture.tcl >$(ECO2)/logs/eco_picture.log 2>&1 || \
+		{ tail -20 $(ECO2)/logs/eco_picture.log; exit 1; }
+	@grep -h "^picture: " $(ECO2)/logs/eco_picture.log
