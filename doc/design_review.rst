@@ -525,9 +525,7 @@ The plan for the derivative's test gaps (release 1.3.1), the spare-cell base
 with the whole plan, the locked limits and the released project, with
 failures looked for in ordinary operation, at limits, errors and mode
 changes, and against the budgets. Release 1.3.1 was found sound. The rows
-P1 to P3, P8 and P10 bear on release 1.4.1 and are covered when that release
-is made. The table gives the rows of release 1.4, and the report's check of
-an ECO's definition file, which P3 asks for, is already in the spare report.
+P1 to P3, P8 and P10 bear on release 1.4.1, the others on release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -538,6 +536,48 @@ an ECO's definition file, which P3 asks for, is already in the spare report.
      - Severity
      - Fix
      - Covered by
+   * - P1
+     - Gating the mirror's output registers puts the new logic by the east
+       pins, about 1,600 um from ``border_q`` in the west strip, with a new
+       net along the whole channel. Withholding at ``send_q`` instead loses
+       the fact that a result would have been sent by cycle 10, so
+       ``ERROR`` would show BORDER before ``TRK_RESULT`` changes, unless a
+       second flop on ``clk`` is counted.
+     - serious
+     - The result is withheld at ``send_q``'s load in the west strip, with a
+       new ``withheld_q`` loaded in the same cycle, and the sticky bit is set
+       at ``step_q[4]`` with ``TRK_RESULT``. Two spare flops on ``clk``.
+     - The patched testbench's check of withheld border results at the
+       ports, in ``TRK_RESULT`` and in ``ERROR`` within the same status
+       window; the definition file uses no spare in the east strip
+       (runs/021)
+   * - P2
+     - The ECO's route destroys the whole wire of every net whose pins
+       change, and Metal5 is a free signal layer over the cells. A touched
+       net that crossed on Metal5 loses its Via4 and Metal5 shapes, the
+       frozen layers fail and those masks change, and rerouted on Metal3
+       alone a long net can pass a small driver's load limit. The released
+       ECO stage also moved untouched neighbours.
+     - serious
+     - The ECO stage refuses, before any routing, to change a net that has a
+       wire on Via4 or above, and a long path is tapped elsewhere. The
+       changed nets are routed alone, with every other net held as special
+       wiring.
+     - The refusal, seen on the first mapping (the sticky bit's scan net and
+       the read select of ``ERROR``); the frozen table's layers Via4,
+       Metal5, TopVia1 and TopMetal1 and its base layers; ``nets_rerouted``;
+       the mask list; the electrical checks (runs/021)
+   * - P3
+     - The spare report fails when a spare gate drives a net, and it runs on
+       the ECO's final layout, where the used spares drive nets, so the
+       ECO's ``make signoff`` could not pass.
+     - serious
+     - On an ECO's layout the report reads the ECO's definition file: the
+       unused spares are held to the tie rule, and each used spare must be
+       wired as the file says.
+     - The report on both final layouts, and ``make
+       eco2-check-spares-fails``, which swaps the data inputs of a used
+       multiplexer and fails on both pins
    * - P4
      - The stitch stage removes every buffer and tie cell whose output drives
        nothing. Spare buffers and ties made before it would vanish without a
@@ -575,6 +615,17 @@ an ECO's definition file, which P3 asks for, is already in the spare report.
        at zero.
      - The routing stage's overflow in each round (runs/020): 7 at the first
        route, 5 after repair, 0 in the second round
+   * - P8
+     - The new status bit from ``clk`` to ``axi_clk`` needs about 0.45 ns
+       more hold delay at the fast corner against the 0.5 ns lag of
+       ``axi_clk`` (slack about -0.33 ns), two ``sg13g2_dlygate4sd3_1``,
+       while a cluster held one and the estimate counted none.
+     - minor
+     - The clusters over the AXI slave carry a second delay cell, at least
+       four there, and the estimate counts two delay cells and 50 to 70
+       nets.
+     - Hold at the fast corner in both modes in the ECO's sign-off
+       (runs/021)
    * - P9
      - The plan named ``sg13g2_sdfrbp_1`` (68.9 um2 with an unused Q_N),
        while the design's scan flop is ``sg13g2_sdfrbpq_1`` (63.5 um2), and
@@ -583,3 +634,11 @@ an ECO's definition file, which P3 asks for, is already in the spare report.
      - ``sg13g2_sdfrbpq_1``; 35 to 45 clusters of 7,000 to 9,100 um2.
      - The spare report's counts and area (38 clusters, 8,508 um2); the
        floorplan check's utilization
+   * - P10
+     - Adding the ECO's mutants beside release 1.1's would take CI past 20
+       minutes.
+     - minor
+     - The ECO's mutants take the place of release 1.1's in CI, since its
+       copy holds release 1.1's RTL with the change. ``make signoff`` runs
+       every configuration's mutants.
+     - CI's measured time in the README

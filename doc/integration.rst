@@ -287,6 +287,82 @@ spares come to 8,508 um2 of the 727,466 um2 of cells. Your test patterns
 come from the base's own netlist, and the spare flops shift like any other
 flop of their chain.
 
+Release 1.4.1: the metal-only ECO
+---------------------------------
+
+Release 1.4.1 is release 1.4 with one change of function, made in metal
+alone. A tracker result whose minimum lies on the border of the search grid
+is no longer sent to the mirror, and ``ERROR`` bit 5 (BORDER) records it
+(PDA interface, Latency and Register map). Take it where the mirror
+controller must not be driven by a shift that was not measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.4 base
+     - Release 1.4.1
+   * - Views
+     - build/pda_spares/final
+     - build/pda_eco2/final
+   * - Views built by
+     - ``make spares-final``
+     - ``make eco2-final``
+   * - Signed off by
+     - ``make spares-signoff``
+     - ``make eco2-signoff``, which ``make signoff`` also runs
+   * - Sign-off configuration
+     - signoff/pda_spares.toml
+     - signoff/pda_eco2.toml
+   * - Masks
+     - all
+     - Via1, Metal2, Via2, Metal3, Via3 and Metal4 are new; every other
+       mask, Metal1 among them, is release 1.4's (run 021)
+   * - LEF
+     - release 1.0's footprint
+     - equal to release 1.4's, supply pins included (``make
+       eco2-own-checks`` compares them)
+
+What changes for the chip:
+
+* Function. With a border result the mirror port shows no pulse and keeps
+  the last sent shift, where release 1.4 sends a shift whose offset in the
+  border's axis is 0 by definition. ``ERROR.BORDER`` is set when such a
+  result would otherwise have been sent, and a write of 1 to bit 5 clears
+  it. A write to ``ERROR`` now takes bits 5:0, so software that writes
+  0x3F, or all ones, to clear every error also clears BORDER. The latency of
+  a sent result (10 cycles), the ports, clocks, modes, budgets and every
+  other behaviour are release 1.4's.
+* Masks. Cells, fill, placement, clock trees and the layers from Via4 up are
+  release 1.4's, so the base layers, Metal1 and the masks from Via4 up are
+  reused. The new wires run on Metal2 to Metal4 and reach the cells' Metal1
+  pins through Via1. ``make eco2-own-checks`` compares the two GDS files
+  layer by layer (scripts/diff_gds_layers.py) and fails where a front-end
+  layer or a layer from Via4 up differs.
+* Views. The LEF abstract is unchanged. The Liberty models, the netlist, the
+  parasitics and the constraints are built from release 1.4.1's own final
+  layout. The port timing is release 1.4's within a few picoseconds, because
+  no port register or clock tree changed.
+* Test. The 31 spares that the change uses were already inside the scan
+  chains, so the chains and their lengths are release 1.4's. The five used
+  spare flops on ``axi_clk`` and the two on ``clk`` now hold state, so test
+  patterns must be generated again from release 1.4.1's netlist.
+
+Software cannot tell release 1.4.1 from release 1.4 by a register. ``ID``
+has no revision field and reads the same in both, and ``ERROR`` bit 5 reads
+0 in both until a border result has been withheld. The release must therefore be known from the chip's own
+revision. The one difference that software can see is behavioural: in
+release 1.4.1 a result with BORDER_X or BORDER_Y set in ``TRK_RESULT`` has
+SENT low, where release 1.4 has SENT high for the same result when the live
+reference is complete and the patch whole.
+
+The ECO used 31 of the base's 623 spare cells (two flops on ``clk``, five on
+``axi_clk``, 22 gates and two delay cells), all in the west strip. Five
+clusters over the AXI slave and cluster 18 beside the subpixel unit gave
+them, and the spare report on release 1.4.1's layout counts the rest as
+unused.
+
 Views
 -----
 

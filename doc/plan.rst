@@ -982,3 +982,147 @@ The first global route still overflows by 7 gcells at that corner, and the
 routing stage's second round after repair ends at zero without giving back
 any reserve. Every new setting of the shared flow defaults to the released
 behaviour, so the released final DEFs stay byte-equal.
+
+Release 1.4.1: metal-only ECO
+-----------------------------
+
+Release 1.4.1 changes release 1.4's function in one point and makes the
+change in metal alone, on release 1.4's final layout. A tracker result whose
+minimum lies on the border of the search grid is no longer sent to the
+mirror, and ``ERROR`` bit 5 (BORDER) records each such result (PDA
+interface, Latency and Register map). The base layers, the placement, the
+clock trees and the masks of Via4, Metal5, TopVia1 and TopMetal1 are release
+1.4's, so the change needs new masks for Via1 to Via3 and Metal2 to Metal4
+alone (runs/021-metal-eco.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 1.4.1
+   * - Design description, sign-off configuration
+     - pda_spares.json; signoff/pda_spares.toml
+     - eco/pda_eco2.json; signoff/pda_eco2.toml, with the locked limits of
+       release 1.0
+   * - Sources
+     - release 1.1's patched copy
+     - the same copy with eco/release_1_4_1.patch applied after release
+       1.1's patch, in build/pda_eco2/src
+   * - Constraints
+     - constraints/func_spares.sdc, constraints/shift_spares.sdc
+     - the same
+   * - Layout
+     - new, by the shared flow
+     - release 1.4's final DEF with 31 spare cells connected as
+       eco/release_1_4_1.map says, in build/pda_eco2
+   * - Frozen against
+     - release 1.0's final DEF: ports, pins, pin order, outline
+     - release 1.4's final DEF: ports, pins, pin order, outline,
+       placement, base layers (cells and fill), clock trees, and the wires
+       of Via4, Metal5, TopVia1 and TopMetal1
+
+Change in the RTL
+~~~~~~~~~~~~~~~~~
+
+The result is withheld where the subpixel unit loads ``send_q`` at the
+minimum's valid cycle. ``send_q`` takes the minimum's send flag only when
+neither the column nor the row of the minimum is 0 or 4, and a new flag,
+``withheld_q``, is loaded in the same cycle with the send flag of a result
+on the border. At the result's last step (``step_q[4]``) the flag sets the
+core's sticky error bit 5, in the cycle in which ``TRK_RESULT`` takes the
+result, with the same clear rule as the other error bits. The mirror's
+output registers by the east pins are unchanged, so the east strip takes no
+part in the change.
+
+In the AXI slave the bit crosses as the 72nd status bit, placed above the
+older fields so that their synchronizers keep their bits and names. The
+``ERROR`` field of the two-sample register is bits 4:0 and the new bit
+together, the clear mask and the clearing write take bits 5:0, and a read
+of ``ERROR`` returns bits 5:0. The synthesis of the doubly patched copy is
+the ECO's reference netlist for the equivalence checks.
+
+Spare mapping
+~~~~~~~~~~~~~
+
+The changed registers' fan-in cones in the reference were mapped by hand
+onto the nearest unused spares, reusing the base's own nets where they
+already carry a term of the new logic. Each line of eco/release_1_4_1.map
+names a spare with the nets of its pins, or a pin of a base cell that moves
+to another net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Cluster
+     - Spares used
+     - Function
+   * - 18, beside ``send_q``
+     - ``sg13g2_sdfrbpq_1`` on ``clk``, two each of ``sg13g2_nor2_1`` and
+       ``sg13g2_nand2_1``, ``sg13g2_inv_1``, ``sg13g2_mux2_1``
+     - the border at the valid cycle, the new send flag, ``withheld_q``
+   * - 15, over the AXI slave
+     - ``sg13g2_sdfrbpq_1`` on ``clk``, two ``sg13g2_sdfrbpq_1`` on
+       ``axi_clk``, two each of ``sg13g2_nand2_1`` and ``sg13g2_inv_1``,
+       ``sg13g2_a21oi_1``, ``sg13g2_dlygate4sd3_1``
+     - the sticky bit and the two synchronizer stages, the first delay cell
+   * - 19, over the AXI slave
+     - two ``sg13g2_sdfrbpq_1`` on ``axi_clk``, ``sg13g2_xor2_1``, two
+       ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_mux2_1``,
+       ``sg13g2_nand2_1``, ``sg13g2_dlygate4sd3_1``
+     - the second sample, the field's agreement, the shown value, the read
+       select of ``ERROR``, the second delay cell
+   * - 23, over the AXI slave
+     - ``sg13g2_sdfrbpq_1`` on ``axi_clk``, ``sg13g2_mux2_1``,
+       ``sg13g2_inv_1``, ``sg13g2_nand2_1``
+     - the clear mask bit, bit 5 of the read data
+   * - 22, over the AXI slave
+     - ``sg13g2_inv_1``, ``sg13g2_nor2_1``
+     - the clearing write's test of bits 5:0
+
+That is two flops on ``clk``, five on ``axi_clk``, 22 gates and two delay
+cells, against the plan's estimate of seven flops, 15 to 20 gates and two
+delay cells. The two gates over the estimate copy the read select of
+``ERROR`` from its inputs, because the select's own net crosses on Metal5
+(below). The two delay cells stand between the sticky bit and the first
+synchronizer stage, for the crossing's hold against the 0.5 ns lag of
+``axi_clk`` at the fast corner.
+
+The mapping took the nets of the base with care for two things. A net on the
+subpixel unit's slowest paths must not carry a long new branch: the first
+mapping took the border from the decoded row of the minimum (a
+``sg13g2_nand2_1`` output), and its 200 um branch cost the path into
+``curve_q`` 0.21 ns of setup. The border is therefore taken from
+``border_q``'s next values, which at the valid cycle carry the same terms and
+feed only those two flops. And a net whose pins change must have no wire on
+a held layer (below), which moved the sticky bit from cluster 14 to cluster
+15 and the read select to its inputs.
+
+ECO stage
+~~~~~~~~~
+
+The stage runs in three sessions of the layout tool, each from files, and
+make repeats a session only when the content of what it reads changes.
+
+#. flow/metal_eco.tcl reads release 1.4's final DEF and the definition,
+   and collects every net whose connections change: each moved pin's old and
+   new net, the tie nets that used spares leave, and the new nets. Before
+   any change it refuses a net that has a wire on Via4, Metal5, TopVia1 or
+   TopMetal1 in the base, because a net whose pins change loses its whole
+   wire and would be routed again below them. It then moves the pins,
+   removes the wires of the changed nets and the tie nets left without a
+   load, and writes the connected layout and the list of nets to route.
+#. flow/metal_route.tcl reads the connected layout, turns the wiring of
+   every other net into special wiring of the same shapes, and routes the
+   changed nets alone on Metal2 to Metal4, with the pins on Metal1. The
+   router cannot move a held wire, and no route reaches Via4.
+#. flow/metal_final.tcl splices the routed nets' wiring into the connected
+   layout, reads it back, checks placement, the router's rules and antennas,
+   and writes the final DEF, netlist and parasitics as the flow's final
+   stage does.
+
+No cell is added, removed, moved or resized, the fill stays, and the clock
+trees are untouched, since the seven spare flops were clocked and reset in
+the base. Hold is repaired only by the two spare delay cells of the
+mapping.
