@@ -68,6 +68,8 @@
       "+test=reset_both +seed=3 +cases=build/pda_eco2/src/tests/cases",
       "+test=reset_sweep +seed=5 +cases=build/pda_eco2/src/tests/cases",
       "+test=tracker +seed=4 +cases=build/pda_eco2/src/tests/cases",
+      "+test=border +seed=7 +cases=build/pda_eco2/src/tests/cases",
+      "+test=clear_cut +seed=8 +cases=build/pda_eco2/src/tests/cases",
       "+test=frame_errors +seed=6 +cases=build/pda_eco2/src/tests/cases",
       "+test=axi_errors +seed=9 +cases=build/pda_eco2/src/tests/cases"
     ]
