@@ -79,7 +79,17 @@ move u_axi.s_axi_rdata[5]$_DFFE_PP0P_ D eco_read_data_5
 # Clear mask bit 5, loaded with the others by a clearing write
 # _0947_ is the clearing write.
 use spare_23_mux2_1_0 A0 scan_q_sg13g2_sdfrbpq_1_34708 A1 u_axi.write_data[5] S u_axi._0947_ X eco_clear_mask_next
-use spare_23_axi_flop_0 D eco_clear_mask_next Q scan_q_sg13g2_sdfrbpq_1_34708
+use spare_23_axi_flop_0 D eco_clear_mask_next Q scan_q_sg13g2_sdfrbpq_1_34708 RESET_B net4890
+
+# Reset the clear mask with the configuration registers, not with the slave
+# A clear that has reached the core reads the mask a few cycles later, so axi_rst_n must leave it. net8135, net4833
+# and net4890 are branches of the core's reset that serve configuration registers nearby, and none of them drives
+# more than eight pins after the move.
+move u_axi.clear_mask[0]$_DFFE_PP0P_ RESET_B net8135
+move u_axi.clear_mask[1]$_DFFE_PP0P_ RESET_B net8135
+move u_axi.clear_mask[2]$_DFFE_PP0P_ RESET_B net8135
+move u_axi.clear_mask[3]$_DFFE_PP0P_ RESET_B net4833
+move u_axi.clear_mask[4]$_DFFE_PP0P_ RESET_B net4833
 
 # A write to ERROR clears when any of bits 5:0 is set
 # _0124_ is high when bits 4:0 of the write are all 0.
