@@ -331,9 +331,12 @@ What changes for the chip:
   border's axis is 0 by definition. ``ERROR.BORDER`` is set when such a
   result would otherwise have been sent, and a write of 1 to bit 5 clears
   it. A write to ``ERROR`` now takes bits 5:0, so software that writes
-  0x3F, or all ones, to clear every error also clears BORDER. The latency of
-  a sent result (10 cycles), the ports, clocks, modes, budgets and every
-  other behaviour are release 1.4's.
+  0x3F, or all ones, to clear every error also clears BORDER. A clearing
+  write whose response has been raised now clears the core's bits even when
+  ``axi_rst_n`` falls in the next few cycles, as the specification states;
+  release 1.4 could lose such a clear. The latency of a sent result (10
+  cycles), the ports, clocks, modes, budgets and every other behaviour are
+  release 1.4's.
 * Masks. Cells, fill, placement, clock trees and the layers from Via4 up are
   release 1.4's, so the base layers, Metal1 and the masks from Via4 up are
   reused. The new wires run on Metal2 to Metal4 and reach the cells' Metal1

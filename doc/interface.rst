@@ -64,7 +64,11 @@ function. Release 1.4.1 changes its function in one point: a tracker result
 whose minimum lies on the border of the search grid is not sent to the
 mirror, and ``ERROR`` bit 5 (BORDER) records each such result (Latency).
 Every earlier release, the four-lane derivative among them, sends these
-results and has no bit 5 in ``ERROR``.
+results and has no bit 5 in ``ERROR``. In releases 1.1 to 1.4 and in the
+derivative, a write to ``ERROR`` that has reached the core can also clear
+nothing when ``axi_rst_n`` falls within about three ``clk`` cycles of its
+response, against the rule in AXI slave in reset; release 1.4.1 meets that
+rule.
 
 Ports
 -----

@@ -210,3 +210,12 @@ Slack is at the slow corner for setup and at the fast corner for hold, with
      - 0
      - 30,927
      - 727,466
+   * - 021-metal-eco
+     - Release 1.4.1, metal-only ECO on the base, whole sign-off
+     - 1.139
+     - 0
+     - 0.120
+     - ECO: 66 nets routed alone
+     - 0
+     - 30,832
+     - 727,466

@@ -44,6 +44,21 @@ pda_eco1,setup_slack_ns,1.25393
 pda_eco1,synth_cells,30927
 pda_eco1,timed_endpoints,34156
 pda_eco1,wire_length_um,2.43918e+06
+pda_eco2,bench_demod_cycles,32772
+pda_eco2,bench_tracker_latency,10
+pda_eco2,cell_area_um2,727466
+pda_eco2,core_area_um2,3.44039e+06
+pda_eco2,die_area_um2,3.49861e+06
+pda_eco2,excepted_endpoints,7720
+pda_eco2,exceptions,8
+pda_eco2,hold_slack_ns,0.119507
+pda_eco2,max_delays_ns,25
+pda_eco2,period_ns,11.43
+pda_eco2,power_mw,24.1482
+pda_eco2,setup_slack_ns,1.13936
+pda_eco2,synth_cells,30832
+pda_eco2,timed_endpoints,34362
+pda_eco2,wire_length_um,2.45656e+06
 pda_lanes4,bench_demod_cycles,16391
 pda_lanes4,bench_tracker_latency,10
 pda_lanes4,cell_area_um2,783745
