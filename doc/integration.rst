@@ -371,7 +371,8 @@ Views
 
 ``make signoff`` builds the views of every release from a clean checkout,
 each in a folder of its own (Release 1.2: the 100 MHz grade, Release 1.3:
-the four-lane derivative, Release 1.4: the spare-cell base). Release 1.0's are in
+the four-lane derivative, Release 1.4: the spare-cell base, Release 1.4.1:
+the metal-only ECO). Release 1.0's are in
 build/pda/final, and the views of run 012 are its signed-off ones.
 
 .. list-table::
