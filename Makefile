@@ -126,7 +126,8 @@ RELEASED_DEFS := 1080b502158e9aad333072aea181cd0c77bc01c59c0c1e5a6b68106afc33edc
 	238c7af06e062a380a50d6321176245d0d8ddd8e38d652cbf7c99a184f9f6acc:$(BUILD)/pda_eco1/final/$(DESIGN_TOP).def \
 	a95cddd053fe09a1f99a15debd489618e37a53de3ed0b4c404f626d1e7c69a7c:$(BUILD)/pda_100/final/$(DESIGN_TOP).def \
 	88e51bfc2c197e0ba90192fbadd25c22ec9ae1b05acae4f1b2aecc7f5ec75e0e:$(BUILD)/pda_lanes4/final/$(DESIGN_TOP).def \
-	44d9e3968ec6e0e281f8f5a881cdb817850df104d51473bbeb1adaba615b812d:$(BUILD)/pda_spares/final/$(DESIGN_TOP).def
+	44d9e3968ec6e0e281f8f5a881cdb817850df104d51473bbeb1adaba615b812d:$(BUILD)/pda_spares/final/$(DESIGN_TOP).def \
+	529d0af3f64a249574e6d68ece7cbd2ecc4cce3f9d15e9fe69d7171df49253c9:$(BUILD)/pda_eco2/final/$(DESIGN_TOP).def
 
 .PHONY: check-released check-released-fails
 
