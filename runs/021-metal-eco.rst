@@ -262,3 +262,23 @@ with open outputs) and the mask comparison.
 Not checked: the kit's extra DRC rules were not run on the ECO's layout
 (they passed on the base's, run 020), and the seed draws of mutants were not
 made on the doubly patched copy.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+6c50fbe, which adds the record above, built and signed off all six
+configurations side by side in 96 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS pda: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pda_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pda_100: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pda_lanes4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pda_spares: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pda_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   RELEASED PASS: every released final DEF is byte-equal
+
+The own checks passed on every final layout (7, 7, 8, 7, 9 and 10), and the
+ECO's final DEF was the record run's (sha256 529d0af3...).
