@@ -64,11 +64,27 @@ function. Release 1.4.1 changes its function in one point: a tracker result
 whose minimum lies on the border of the search grid is not sent to the
 mirror, and ``ERROR`` bit 5 (BORDER) records each such result (Latency).
 Every earlier release, the four-lane derivative among them, sends these
-results and has no bit 5 in ``ERROR``. In releases 1.1 to 1.4 and in the
-derivative, a write to ``ERROR`` that has reached the core can also clear
-nothing when ``axi_rst_n`` falls within about three ``clk`` cycles of its
-response, against the rule in AXI slave in reset; release 1.4.1 meets that
-rule.
+results and has no bit 5 in ``ERROR``.
+
+Release 1.5 is made in two new layouts, the 87.5 MHz grade with release
+1.4.1's function and the four-lane derivative with release 1.3's function.
+Both follow the rules of AXI slave in reset, where the earlier releases
+differ as follows:
+
+- A write to a configuration register that ``axi_rst_n`` cuts in the last
+  few hundred picoseconds before the edge of its response can leave the
+  register holding 0 or a mix of its old and written bits, and a write to
+  ``CMD`` cut at the ``clk`` edge that samples it can deliver some of its
+  commands and not the others.
+- A write to ``CMD`` or ``ERROR`` whose response has been raised is lost if
+  ``axi_rst_n`` falls in the ``clk`` cycle in which the response is raised,
+  and reaches the core if a rising edge of ``clk`` comes first.
+- In releases 1.0 to 1.4 and in the derivative's releases 1.3 and 1.3.1, a
+  write to ``ERROR`` that has reached the core can still clear nothing when
+  ``axi_rst_n`` falls within about three ``clk`` cycles of its response.
+  Release 1.4.1 clears the bits.
+- A configuration register takes the written value at the edge at which the
+  response is raised, one ``axi_clk`` edge earlier than in release 1.5.
 
 Ports
 -----
@@ -795,6 +811,10 @@ Requests that meet
        when no region is in progress.
    * - A swap and the end of a region in the same cycle
      - The swap is pending for that region's end.
+   * - AXI read of a configuration register and a write to it
+     - The read shows the old or the written value, never a mix. A read
+       whose address is accepted after the write's response is raised shows
+       the written value.
    * - AXI write to a configuration register and apply
      - A write refused while the copy is in progress. Once APPLY_BUSY is low
        the register file may change without effect on the core.
@@ -839,13 +859,14 @@ cycles), so that the other domain's synchronizers see it.
        cycles after release the core ignores commands and reports CORE_READY
        low, until its synchronizers have refilled. The bank contents are not
        cleared, since the first frame of each state writes without reading.
-       The AXI slave and its response registers are not reset by ``rst_n``:
+       The AXI slave's handshakes and responses are not reset by ``rst_n``:
        reads are answered while it is low, and writes get the responses of
        the AXI section.
    * - ``axi_rst_n``
-     - Clears the AXI slave: the accesses in progress, their responses and
-       the command path (AXI slave in reset). It changes nothing in the core
-       and no configuration register, and it produces no command.
+     - Clears the AXI slave's accesses in progress and their responses (AXI
+       slave in reset). A write that the slave has decided still takes
+       effect. Otherwise it changes nothing in the core and no configuration
+       register, and it produces no command.
 
 A reset of one domain never produces a command or an event in the other.
 After either reset, the first access may start in the first cycle after the
@@ -877,20 +898,27 @@ column.
      - 0, OKAY, 0
      - The first read response after the release.
 
-Every access whose response has not been taken when ``axi_rst_n`` falls is
-dropped, and no response of it is presented after the release. This holds
-for a response that waits on the port with ``s_axi_bready`` or
-``s_axi_rready`` low, for a read whose address has been accepted, and for a
-write of which only the address or only the data has been accepted. The
-slave forgets the half that it accepted, so a write after the release needs
-both its address and its data. A write to a configuration register takes
-effect at the edge at which its response is raised, so one whose response
-was waiting on the port has changed the register, and one cut earlier has
-not. A write to ``CMD`` or ``ERROR`` whose response has been raised reaches
-the core if a rising edge of ``clk`` comes between the response and the fall
-of ``axi_rst_n``, and the core then acts on it as on one whose response was
-taken. If ``axi_rst_n`` falls in the ``clk`` cycle in which the response is
-raised, the command is lost. The first access after the release gets its own
+Every access whose response has not been taken when ``axi_rst_n`` falls gets
+no response, and none is presented after the release. This holds for a
+response that waits on the port with ``s_axi_bready`` or ``s_axi_rready``
+low, for a read whose address has been accepted, and for a write of which
+only the address or only the data has been accepted. The slave forgets the
+half that it accepted, so a write after the release needs both its address
+and its data.
+
+The slave decides each write to a configuration register, ``CMD`` or
+``ERROR`` once, at the ``axi_clk`` edge at which its response is raised. A
+decided write takes effect whole, whether or not ``axi_rst_n`` falls before
+its response is taken. A configuration register takes the written value at
+the next ``axi_clk`` edge, and a command or a clear reaches the core and
+acts as on a write whose response was taken. At the ports, a fall of
+``axi_rst_n`` more than 10 ns before the ``axi_clk`` edge that would raise
+the response cuts the write, which then has no effect. A fall less than 0.3
+ns before that edge, or after it, leaves the write decided. Between the two
+the outcome is open, and the write can take effect although its response is
+never shown. With ``rst_n`` high, a configuration register always ends with
+its old or its written value, and a write to ``CMD`` acts with all its
+commands or with none. The first access after the release gets its own
 response and data, as the AXI4-Lite slave section gives them.
 
 Scan

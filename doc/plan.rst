@@ -76,11 +76,45 @@ clocked by ``axi_clk`` and reset by ``rst_core_n``, because they belong to the
 core's state: an AXI reset must leave them alone, and a core reset must
 return them to the values that the core's copies take.
 
+Both resets assert asynchronously, so a flop of one reset domain that
+samples a flop of the other can see its input change at any moment of the
+cycle. The configuration path is isolated from ``rst_axi_n`` as follows:
+
+- The held write address and data have no reset, so neither reset changes
+  what a decided write writes. A fall of ``axi_rst_n`` at a handshake edge
+  can leave them partly loaded, but the slave then forgets the write's
+  halves and needs both handshakes again after the release, so a partly
+  loaded value is never written.
+- Each write is decided once, at the edge of its response (E), by one of two
+  flops that only ``rst_core_n`` resets: ``cfg_commit`` for a configuration
+  register and ``cmd_valid`` for ``CMD`` and ``ERROR``. Apart from the held
+  address and data, these are the only flops outside the AXI reset domain
+  whose inputs come from flops that ``rst_axi_n`` clears. A flop that
+  samples a changing input settles to 0 or 1 well within the ``axi_clk``
+  cycle that follows, so a decision is one bit, never a part of a write.
+- The next address or data handshake comes at E + 3 at the earliest, and a
+  reset keeps the handshakes off for at least 4 ``axi_clk`` cycles. The
+  clock gate of the addressed configuration register gives it edge E + 1,
+  where it loads the held data, and the core acts at the third ``clk`` edge
+  after E with the copies of the command. Both read values that are still
+  held.
+
+A write that ``axi_rst_n`` cuts close to its response edge therefore either
+takes effect whole or leaves everything as it was. The outcome is open while
+the fall reaches a decision flop's input within its setup and hold window.
+At the ports that window lies between E + L - t_su - d_max and
+E + L + t_h - d_min, where L is the clock's latency at the decision flops
+and d the delay from ``axi_rst_n`` through the reset synchronizer, the
+handshake flops and the write's decode (the command gap, the apply hold and
+the synchronized ``core_ready`` and ``apply_busy`` among them) to their
+inputs.
+
 Domain crossings
 ~~~~~~~~~~~~~~~~
 
-Either reset can clear its domain at any moment, so every single-bit signal
-between the domains passes a ``sync2`` in the receiving domain.
+Either reset can clear its domain at any moment, so every control signal
+between the domains passes a ``sync2`` in the receiving domain, and data
+cross only while they are held still under a synchronized control.
 
 .. list-table::
    :header-rows: 1
@@ -89,15 +123,24 @@ between the domains passes a ``sync2`` in the receiving domain.
    * - Signal
      - Direction
      - Scheme
-   * - ``cmd_apply``, ``cmd_swap``, ``cmd_start``, ``cmd_clear``
+   * - ``cmd_valid``
      - AXI to core
-     - A level lasting one ``axi_clk`` cycle. ``core_ctrl`` synchronizes it
-       and acts on its rising edge. For 3 cycles after ``rst_core_n`` rises,
-       edges are ignored while the synchronizers refill, and
-       ``core_ready`` stays low. After a command, ``axi_regs`` accepts no
-       further write for 4 ``axi_clk`` cycles, so that every pulse is seen
-       alone.
-   * - ``cfg_*`` (configuration, 339 bits), ``clear_mask``
+     - A strobe lasting one ``axi_clk`` cycle, from a flop that
+       ``rst_core_n`` resets and ``rst_axi_n`` does not. ``core_ctrl``
+       synchronizes it and acts on its rising edge. For 3 cycles after
+       ``rst_core_n`` rises, edges are ignored while the synchronizer
+       refills, and ``core_ready`` stays low. After a command, ``axi_regs``
+       accepts no further write for 4 ``axi_clk`` cycles, so that every
+       strobe is seen alone.
+   * - ``cmd_apply``, ``cmd_swap``, ``cmd_start``, ``cmd_clear``,
+       ``clear_mask``
+     - AXI to core
+     - Copies of the held write address and data, made at every ``axi_clk``
+       edge by flops that only ``rst_core_n`` resets. They take a write's
+       value one edge after its later handshake and keep it until the next
+       handshake, at least 3 ``axi_clk`` cycles after the strobe. The core
+       reads them only with the synchronized strobe.
+   * - ``cfg_*`` (configuration, 339 bits)
      - AXI to core
      - Held stable by ``axi_regs`` while ``apply_busy`` (or the command gap)
        is high, and copied by the core only on the synchronized command.
