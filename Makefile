@@ -250,6 +250,7 @@ include mk/grade.mk
 include mk/lanes4.mk
 include mk/spares.mk
 include mk/eco2.mk
+include mk/timed.mk
 
 # The lane count that make passes to synthesis and the checks must be the default in the top's RTL, which the
 # sign-off command reads without overrides
