@@ -322,8 +322,9 @@ bin (r / 16, c / 16), so a frame has 64 by 64 bins of 256 pixels.
 
 An accumulation adds N frames of each of the four states into four banks, one
 bank a state. N (1 to 16) is the core's copy of ``NFRAMES`` at the ``pix_sof`` of
-the first frame that the accumulation keeps, and holds until the
-accumulation ends. Each bank holds one 24-bit sum a bin. The first frame of a state in an
+the first frame that the accumulation keeps, or when ``DEMOD`` ends if that
+``pix_sof`` is the kept pixel (see below), and holds until the accumulation
+ends. Each bank holds one 24-bit sum a bin. The first frame of a state in an
 accumulation writes its bin sums, and each later frame of that state adds into
 them. When every state holds N frames, the accumulation is complete and its
 map is demodulated. A new accumulation then starts with the next frame.
@@ -376,26 +377,30 @@ once.
        empty accumulation starts. A frame in progress is discarded.
    * - ``CMD.START`` in ``DEMOD``
      - No effect, because the accumulation after a map is always new.
-   * - ``pix_sof`` before the last pixel of the frame in progress
+   * - ``pix_sof`` before the last pixel of the frame in progress, in
+       ``ALIGN`` or ``ACCUM``
      - ``ERROR.EARLY_SOF`` is set. The frames counted are dropped and the
        block enters ``ALIGN``. The new frame is discarded.
-   * - A pixel with ``pix_sof`` low and no frame in progress
+   * - A pixel with ``pix_sof`` low and no frame in progress, in ``ALIGN``
+       or ``ACCUM``
      - ``ERROR.STRAY`` is set. The frames counted are dropped and the block
        enters ``ALIGN``.
 
 ``pix_ready`` falls in the second cycle after the transfer of the last pixel
 of the frame that completes the accumulation, so the detector can transfer
 one more pixel. That pixel is kept and becomes the first pixel of the next
-accumulation.
+accumulation. If it has ``pix_sof`` low, it is a stray pixel of the next
+accumulation: ``ERROR.STRAY`` is set, and the block enters ``ALIGN``, when
+``DEMOD`` ends (about 32,800 cycles after the pixel with two lanes).
 
 A frame counts only once all its pixels have been transferred. A frame that
 is discarded is counted in ``DISCARDS`` when its last pixel arrives, and a
 frame cut short by an early ``pix_sof`` is not counted. A start command in
 the middle of a frame discards that frame. An idle gap in the middle of a
 frame ends it there: the frame is dropped without a count, and any later
-pixel without ``pix_sof`` is a stray pixel. In the same
-cycle, a frame error acts before a boundary, and a boundary acts before the
-cycle's pixel. A frame that
+pixel without ``pix_sof`` is a stray pixel. In the same cycle, a boundary
+acts before the cycle's pixel, and a frame error that the pixel causes acts
+after the boundary. An idle gap never meets a pixel. A frame that
 is dropped leaves no trace in the map, because the next frame of its state in
 a new accumulation writes without reading. After a frame error the block
 discards frames until the next idle gap or start command, so that the next
@@ -431,11 +436,20 @@ even integer for negative values as well (-2.5 gives -2, -3.5 gives -4).
 The demodulation time of a map is counted from the cycle of its first
 transfer to the cycle of its last, inclusive. With ``stokes_ready`` held
 high, it is 16,384 cycles with four lanes (one word every cycle) and 32,767
-with two (one word every other cycle). With two lanes, a pause of
-``stokes_ready`` of up to 8 cycles between words 2,000 and 15,000 of a map
-leaves the demodulation time at 32,767 cycles, because the words held back
-are sent one every cycle until the stream has caught up. A pause in the last
-words of a map holds them back by at most its own length. The block never
+with two (one word every other cycle). With ``stokes_ready`` high, the
+first word is transferred 23 cycles (four lanes: 21) after the pixel that
+completes the accumulation. ``pix_ready`` is low for 32,764 cycles (four
+lanes: 16,388), and rises 23 cycles (four lanes: 14) before the map's last
+word is transferred. When ``stokes_ready`` is low at times, ``pix_ready``
+still rises no later than the cycle after the map's last word.
+
+With two lanes, a pause of ``stokes_ready`` of up to 8 cycles, followed by
+at least 8 cycles with ``stokes_ready`` high, between words 2,000 and 15,000
+of a map leaves the demodulation time at 32,767 cycles, because the words
+held back are sent one every cycle until the stream has caught up. A pause
+in the last words of a map holds them back by at most its own length.
+Otherwise a map takes at most its demodulation time plus the cycles in which
+``stokes_ready`` is low. The block never
 drops or repeats a word when ``stokes_ready`` is low. While ``stokes_valid``
 is high and ``stokes_ready`` low, ``stokes_valid``, ``stokes_last`` and
 ``stokes_data`` keep their values into the next cycle. ``pix_ready`` stays
@@ -497,7 +511,8 @@ Latency
 Count the cycle in which the patch's last pixel (region position 25, 25) is
 on the input pins as cycle 0. The shift is on ``mir_x`` and ``mir_y``, with
 ``mir_valid`` high, in cycle 10. The latency is 10 cycles on every frame,
-within the specification's limit of 12.
+within the specification's limit of 12. A frame without a pixel at region
+position (25, 25) gives no result and leaves ``TRK_RESULT`` unchanged.
 
 A result is sent only when the live reference is complete and the patch was
 received whole. The patch is whole when every region pixel up to position
@@ -527,8 +542,9 @@ pixel of a region (position 27, 27) has been written into it as the 784th
 region pixel of the frame. It is cleared by ``rst_n``, when a region starts
 writing it, and when the patch location changes.
 
-A region ends at its pixel (27, 27) or, if that pixel does not come, at the
-next ``trk_sof``. A region that does not end at (27, 27) as the 784th pixel is
+A region starts with its first pixel, so a frame with no pixel in the region
+cuts no region. A region ends at its pixel (27, 27) or, if that pixel does
+not come, at the next ``trk_sof``. A region that does not end at (27, 27) as the 784th pixel is
 cut short: ``ERROR.REGION_CUT`` is set and the spare stays incomplete.
 
 ``CMD.SWAP`` makes a swap pending. At the end of every region, after its last
@@ -545,7 +561,10 @@ has no preloaded reference, so the X, Y, BORDER_X and BORDER_Y that
 bit is low.
 
 The least gap between the end of a region and the start of the next is 64
-cycles, in which the block reloads the start of the reference (it needs 62). A region that
+cycles, counted from the cycle in which the region's last pixel, or the
+``trk_sof`` that ends it, is transferred to the cycle of the next region's
+first pixel. In it the block reloads the start of the reference (it needs
+62). A region that
 starts earlier is compared against a partly loaded reference, so its result
 is not defined. Camera frames in normal use leave far more.
 
@@ -670,7 +689,9 @@ Register map
      - RO
      - 0
      - Frames counted in the current accumulation: state 0 in bits 4:0,
-       state 1 in 12:8, state 2 in 20:16, state 3 in 28:24.
+       state 1 in 12:8, state 2 in 20:16, state 3 in 28:24. During
+       ``DEMOD`` it shows the completed accumulation's counts until the
+       block enters ``ACCUM``, then 0.
    * - 0x24
      - ``DISCARDS``
      - RO
@@ -759,9 +780,10 @@ sooner (the earlier value up to n = 5, the new one from n = 8).
      - The cycle after the transfer of the map's last word, the one with
        ``stokes_last`` high.
 
-The other status fields change a few cycles after their events, in cycles
-that this page leaves open. A read in the first cycles after either reset may
-show the reset values of the status fields.
+The other status fields change in the core at most 16 cycles after their
+events (the pixel or region end that causes them, or the cycle in which a
+command acts). A status read whose response is first on the port within 16
+cycles of the release of either reset may show the reset values.
 
 Apply
 ~~~~~
@@ -778,15 +800,27 @@ STATUS.APPLY_BUSY is high from the write until the copy is complete.
    * - ``NFRAMES``
      - Copied at once. Used from the next accumulation's first frame.
    * - ``IDLE``
-     - Copied at once. Used at once.
+     - Copied at once. Used at once: an ``IDLE`` applied while the detector
+       has already been idle for longer makes a gap at the next idle cycle.
    * - ``PATCH``
      - Copied at once. Used from the next ``trk_sof``.
    * - ``MATRIX``
      - Copied into the lanes at once in ``ALIGN`` and ``ACCUM``. In
-       ``DEMOD`` the copy waits until the last read of the map has been
-       issued, so that a map is demodulated with one matrix. The matrix
+       ``DEMOD`` the copy is made once the map's last value has left the
+       lanes, at most 40 cycles after ``pix_ready`` rises, so that a map is
+       demodulated with one matrix. The matrix
        registers cannot change meanwhile, because writes to them are refused
        while APPLY_BUSY is high.
+
+Count the first cycle in which ``s_axi_bvalid`` is high for a write to
+``CMD`` or ``ERROR`` as cycle n. The write acts in the core at the ``clk``
+edge that ends cycle n + 2. APPLY copies ``NFRAMES``, ``IDLE`` and ``PATCH``
+at that edge. A SWAP meets the end of a region in cycle n + 2 as a swap and
+a region's end in the same cycle (Requests that meet). START is a boundary
+before the pixel transferred in cycle n + 2, so a stray pixel of cycle n + 1
+comes before it and one of cycle n + 2 after it. A clear removes the bits
+that the core set before that edge, so the STRAY of a pixel transferred in
+cycle n - 1 is cleared and that of cycle n stays set.
 
 Writes to ``MATRIX`` without an apply leave the next map unchanged. After
 ``rst_n`` the core's copies are N = 1, IDLE = 32,768, the patch at (2, 2)
