@@ -3,7 +3,7 @@
 # A final folder with the netlist, the DEF and both corners' parasitics, given by hand
 TIMED_FINAL ?=
 # A final folder from before the writes were decided at their response edge, on which the check must fail
-TIMED_PREMEND ?= $(ECO2)/final
+TIMED_PREMEND ?= $(SPARES)/final
 TIMED_CORNERS := slow fast
 TIMED_THREADS := 4
 # Wall-clock limit of one corner's simulation, in seconds
@@ -56,7 +56,7 @@ timed-cut-fails:
 		{ tail -5 $$dir.log; echo "timed-cut-fails: $(TIMED_PREMEND) passed the check"; exit 1; }; \
 	grep -h "FAIL" $$dir.log; \
 	for corner in $(TIMED_CORNERS); do \
-		grep -q "^TIMED FAIL: $$corner corner, [0-9]* cuts, \([1-9][0-9]* register\|.* [1-9][0-9]* commands split\)" \
+		grep -q "^TIMED FAIL: $$corner corner, [0-9]* cuts, \([1-9][0-9]* register\|.* [1-9][0-9]* commands against\)" \
 			$$dir/$$corner/verdict.txt 2>/dev/null || \
 			{ echo "timed-cut-fails: the $$corner corner did not fail on a register read or a split command"; exit 1; }; \
 	done; \

@@ -50,8 +50,8 @@ if {$sync_output eq ""} {
   exit 1
 }
 
-# Trace each flop's reset pin back through buffers and inverters
-# The synchronizer's own stages take axi_rst_n itself, and are listed with the flops behind it.
+# Trace each flop's reset pin back through buffers, delay cells and inverters
+# Hold repair can put a delay cell into the reset tree. The synchronizer's own stages take axi_rst_n itself, and are listed with the flops behind it.
 set domain {}
 set stages {}
 set flops 0
@@ -65,7 +65,7 @@ dict for {name instance} $instances {
   set inversions 0
   while {[dict exists $drivers $net]} {
     lassign [dict get $instances [dict get $drivers $net]] driver_cell driver_pins
-    if {![regexp {^sg13g2_(buf|inv)_} $driver_cell -> kind]} {
+    if {![regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} $driver_cell -> kind]} {
       break
     }
     incr inversions [expr {$kind eq "inv"}]

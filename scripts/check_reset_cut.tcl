@@ -103,10 +103,10 @@ for {set index 0} {$index < [llength $steps]} {incr index} {
 # Give the verdict
 set failed_steps [dict size $misplaced]
 if {$register_faults + $command_faults + [dict get $counts elsewhere] + [llength $other_faults] == 0} {
-  puts [format "TIMED PASS: %s corner, %d cuts, every register old or written, every command whole or none, %d violations all at flops of the AXI reset or the decision flops" \
+  puts [format "TIMED PASS: %s corner, %d cuts, every register old or written and every command whole or none as the bounds allow, %d violations all at flops of the AXI reset or the decision flops" \
     $corner $done [expr {[dict get $counts domain] + [dict get $counts decision]}]]
 } else {
-  puts [format "TIMED FAIL: %s corner, %d cuts, %d register reads neither old nor written, %d commands split, %d violations elsewhere in %d steps, %d other faults" \
+  puts [format "TIMED FAIL: %s corner, %d cuts, %d register reads against the rule, %d commands against the rule, %d violations elsewhere in %d steps, %d other faults" \
     $corner $done $register_faults $command_faults [dict get $counts elsewhere] $failed_steps [llength $other_faults]]
   exit 1
 }

@@ -11,11 +11,15 @@ module tb_reset_cut;
   localparam real STEP_NS = 0.02;
   localparam int RESET_CYCLES = 8;
   // Step k lets axi_rst_n fall k steps before the response edge E, or after it where k is negative.
-  // The AXI reset reaches the register file up to about 3 ns later than the clock at the slow corner, so the steps
-  // start 5 ns before E. They go on to just before the next edge, because a write decided at E must still act whole
-  // and the core samples a command at the two clk edges after E.
-  localparam int FIRST_STEP = 250;
+  // The steps start 11 ns before E, past the specification's bound for a cut write, and go on to just before the
+  // next edge, because a write decided at E must still act whole and the core samples a command at the two clk
+  // edges after E.
+  localparam int FIRST_STEP = 550;
   localparam int LAST_STEP = -1140;
+  // The specification's bounds: a fall more than CUT_NS before E cuts the write, and one less than DECIDED_NS
+  // before it, or after it, leaves the write decided
+  localparam real CUT_NS = 10.0;
+  localparam real DECIDED_NS = 0.3;
   localparam int TIMEOUT_CYCLES = 40;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -260,7 +264,8 @@ module tb_reset_cut;
       write_ok(address, old_value);
       cut_write(address, new_value, offset, k, fall, answered);
       read_register(address, data);
-      verdict = data === old_read ? "old ok" : data === new_read ? "new ok" : "FAIL";
+      verdict = data === old_read && k * STEP_NS >= DECIDED_NS ? "old ok" :
+                data === new_read && k * STEP_NS <= CUT_NS ? "new ok" : "FAIL";
       $display("cut: %s k %0d fall E%+.3f ns at %.3f ns%s read %08h %s", what, k, -k * STEP_NS, fall,
                answered ? " answered" : "", data, verdict);
       if (verdict == "FAIL") faults++;
@@ -288,7 +293,9 @@ module tb_reset_cut;
       cut_write(ADDR_CMD, CMD_APPLY_START, offset, k, fall, answered);
       repeat (8) @(posedge clk);
       read_register(ADDR_STATUS, status);
-      verdict = apply_pulses != start_pulses || apply_pulses > 1 ? "FAIL" : apply_pulses == 1 ? "whole ok" : "none ok";
+      verdict = apply_pulses != start_pulses || apply_pulses > 1 ? "FAIL" :
+                apply_pulses == 1 && k * STEP_NS <= CUT_NS ? "whole ok" :
+                apply_pulses == 0 && k * STEP_NS >= DECIDED_NS ? "none ok" : "FAIL";
       $display("cut: cmd k %0d fall E%+.3f ns at %.3f ns%s apply %0d start %0d status %08h %s", k, -k * STEP_NS, fall,
                answered ? " answered" : "", apply_pulses, start_pulses, status, verdict);
       if (verdict == "FAIL") faults++;
