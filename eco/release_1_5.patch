@@ -1,3 +1,225 @@
+diff --git a/rtl/axi_regs.sv b/rtl/axi_regs.sv
+index 2d823a2..7bd984f 100644
+--- a/rtl/axi_regs.sv
++++ b/rtl/axi_regs.sv
+@@ -25,6 +25,7 @@ module axi_regs #(
+   output logic         s_axi_rvalid,
+   input  logic         s_axi_rready,
+ 
++  output logic         cmd_valid,
+   output logic         cmd_apply,
+   output logic         cmd_swap,
+   output logic         cmd_start,
+@@ -74,6 +75,7 @@ module axi_regs #(
+   logic                   w_held;
+   logic                   ar_held;
+   logic                   write_go;
++  logic                   cfg_commit;
+   logic [2:0]             gap_count;
+   logic [2:0]             hold_count;
+ 
+@@ -137,18 +139,16 @@ module axi_regs #(
+   end
+ 
+   // Capture address and data in their handshake cycle
+-  always_ff @(posedge clk or negedge rst_n) begin
+-    if (!rst_n) begin
+-      write_addr <= 6'd0;
+-    end else if (s_axi_awready) begin
++  // Neither reset clears them, because a write that has been decided reads them after its response edge, and a
++  // reset of either domain must not change what it writes.
++  always_ff @(posedge clk) begin
++    if (s_axi_awready) begin
+       write_addr <= s_axi_awaddr;
+     end
+   end
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
+-    if (!rst_n) begin
+-      write_data <= 26'd0;
+-    end else if (s_axi_wready) begin
++  always_ff @(posedge clk) begin
++    if (s_axi_wready) begin
+       write_data <= s_axi_wdata;
+     end
+   end
+@@ -301,26 +301,33 @@ module axi_regs #(
+     end
+   end
+ 
+-  // Raise command levels for one cycle
+-  always_ff @(posedge clk or negedge rst_n) begin
+-    if (!rst_n) begin
+-      cmd_apply <= 1'b0;
+-      cmd_swap <= 1'b0;
+-      cmd_start <= 1'b0;
+-      cmd_clear <= 1'b0;
++  // Decide each write once, in flops that axi_rst_n does not clear
++  // axi_rst_n can fall at any moment of a cycle and clears the handshake flops at once. The configuration registers
++  // and the core read only these two flops and the held address and data, so a write cut at its response edge acts
++  // whole or not at all.
++  always_ff @(posedge clk or negedge rst_cfg_n) begin
++    if (!rst_cfg_n) begin
++      cfg_commit <= 1'b0;
++      cmd_valid <= 1'b0;
+     end else begin
+-      cmd_apply <= apply_write;
+-      cmd_swap <= swap_write;
+-      cmd_start <= start_write;
+-      cmd_clear <= clear_write;
++      cfg_commit <= cfg_write;
++      cmd_valid <= command_write;
+     end
+   end
+ 
+-  // Keep the clear mask through axi_rst_n, since a clear that has reached the core reads it a few cycles later
++  // Copy the held command for the core, which reads it once cmd_valid has crossed
+   always_ff @(posedge clk or negedge rst_cfg_n) begin
+     if (!rst_cfg_n) begin
++      cmd_apply <= 1'b0;
++      cmd_swap <= 1'b0;
++      cmd_start <= 1'b0;
++      cmd_clear <= 1'b0;
+       clear_mask <= 6'd0;
+-    end else if (clear_write) begin
++    end else begin
++      cmd_apply <= is_cmd & write_data[0];
++      cmd_swap <= is_cmd & write_data[1];
++      cmd_start <= is_cmd & write_data[2];
++      cmd_clear <= is_error & (write_data[5:0] != 6'd0);
+       clear_mask <= write_data[5:0];
+     end
+   end
+@@ -347,12 +354,12 @@ module axi_regs #(
+     end
+   end
+ 
+-  // Write the configuration registers through their own clock gates
++  // Write the configuration registers through their own clock gates, one edge after the decision
+   // Open the gates during reset as well, so that a reset which never toggles
+   // still clears these flops at a clock edge.
+-  assign nframes_write = (cfg_write & (write_addr == ADDR_NFRAMES)) | ~rst_cfg_n;
+-  assign patch_write = (cfg_write & (write_addr == ADDR_PATCH)) | ~rst_cfg_n;
+-  assign idle_write = (cfg_write & (write_addr == ADDR_IDLE)) | ~rst_cfg_n;
++  assign nframes_write = (cfg_commit & (write_addr == ADDR_NFRAMES)) | ~rst_cfg_n;
++  assign patch_write = (cfg_commit & (write_addr == ADDR_PATCH)) | ~rst_cfg_n;
++  assign idle_write = (cfg_commit & (write_addr == ADDR_IDLE)) | ~rst_cfg_n;
+ 
+   clock_gate u_nframes_gate (
+     .clk    (clk),
+@@ -405,7 +412,7 @@ module axi_regs #(
+     logic        matrix_clk;
+     logic [17:0] coefficient;
+ 
+-    assign matrix_write[i] = (cfg_write & is_matrix & (write_addr[3:0] == i[3:0])) | ~rst_cfg_n;
++    assign matrix_write[i] = (cfg_commit & is_matrix & (write_addr[3:0] == i[3:0])) | ~rst_cfg_n;
+ 
+     clock_gate u_gate (
+       .clk    (clk),
+diff --git a/rtl/core_ctrl.sv b/rtl/core_ctrl.sv
+index 108c7e5..e5d85e5 100644
+--- a/rtl/core_ctrl.sv
++++ b/rtl/core_ctrl.sv
+@@ -3,6 +3,7 @@
+ module core_ctrl (
+   input  logic        clk,
+   input  logic        rst_n,
++  input  logic        cmd_valid,
+   input  logic        cmd_apply,
+   input  logic        cmd_swap,
+   input  logic        cmd_start,
+@@ -31,10 +32,9 @@ module core_ctrl (
+   output logic [5:0]  errors
+ );
+ 
+-  logic [3:0] command_level;
+-  logic [3:0] command_sync;
+-  logic [3:0] command_prev;
+-  logic [3:0] command_edge;
++  logic       command_sync;
++  logic       command_prev;
++  logic       command_edge;
+   logic [2:0] ready_delay;
+   logic       apply_edge;
+   logic       swap_edge;
+@@ -43,17 +43,13 @@ module core_ctrl (
+   logic [5:0] events;
+   logic [5:0] cleared;
+ 
+-  // Synchronize the command levels
+-  assign command_level = {cmd_clear, cmd_start, cmd_swap, cmd_apply};
+-
+-  for (genvar i = 0; i < 4; i++) begin : g_command
+-    sync2 u_sync (
+-      .clk  (clk),
+-      .rst_n(rst_n),
+-      .d    (command_level[i]),
+-      .q    (command_sync[i])
+-    );
+-  end
++  // Synchronize the command strobe
++  sync2 u_sync (
++    .clk  (clk),
++    .rst_n(rst_n),
++    .d    (cmd_valid),
++    .q    (command_sync)
++  );
+ 
+   // Hold commands off until the synchronizers and edge register have refilled
+   always_ff @(posedge clk or negedge rst_n) begin
+@@ -69,17 +65,18 @@ module core_ctrl (
+   // Detect rising edges
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      command_prev <= 4'b0000;
++      command_prev <= 1'b0;
+     end else begin
+       command_prev <= command_sync;
+     end
+   end
+ 
+-  assign command_edge = command_sync & ~command_prev & {4{core_ready}};
+-  assign apply_edge = command_edge[0];
+-  assign swap_edge = command_edge[1];
+-  assign start_edge = command_edge[2];
+-  assign clear_edge = command_edge[3];
++  // Take the command's bits, which hold still while its strobe crosses
++  assign command_edge = command_sync & ~command_prev & core_ready;
++  assign apply_edge = command_edge & cmd_apply;
++  assign swap_edge = command_edge & cmd_swap;
++  assign start_edge = command_edge & cmd_start;
++  assign clear_edge = command_edge & cmd_clear;
+ 
+   // Copy the configuration at the apply edge
+   always_ff @(posedge clk or negedge rst_n) begin
+diff --git a/rtl/pda_top.sv b/rtl/pda_top.sv
+index 4896c89..d435816 100644
+--- a/rtl/pda_top.sv
++++ b/rtl/pda_top.sv
+@@ -64,6 +64,7 @@ module pda_top #(
+   logic         rst_core_n;
+   logic         rst_axi_n;
+ 
++  logic         cmd_valid;
+   logic         cmd_apply;
+   logic         cmd_swap;
+   logic         cmd_start;
+@@ -143,6 +144,7 @@ module pda_top #(
+     .s_axi_rresp   (s_axi_rresp),
+     .s_axi_rvalid  (s_axi_rvalid),
+     .s_axi_rready  (s_axi_rready),
++    .cmd_valid     (cmd_valid),
+     .cmd_apply     (cmd_apply),
+     .cmd_swap      (cmd_swap),
+     .cmd_start     (cmd_start),
+@@ -171,6 +173,7 @@ module pda_top #(
+   core_ctrl u_ctrl (
+     .clk            (clk),
+     .rst_n          (rst_core_n),
++    .cmd_valid      (cmd_valid),
+     .cmd_apply      (cmd_apply),
+     .cmd_swap       (cmd_swap),
+     .cmd_start      (cmd_start),
 diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
 index 4c06bcb..08a3bfc 100644
 --- a/tb/tb_pda.sv
