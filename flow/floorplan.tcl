@@ -168,6 +168,9 @@ set free_height [expr {$core_height - 2 * ($ref_height + $ref_halo)}]
 # The tracker's delay line keeps to a region of its own, so it cannot take the room below u_ref1.
 set pixel_band [snap [expr {$pixel_area / ($strip_usable * $place_density)}] $row_height]
 set axi_band [snap [expr {($free_height - $pixel_band) * $axi_area / ($axi_area + $tracker_area)}] $row_height]
+if {[llength $band_heights]} {
+  lassign $band_heights axi_band pixel_band
+}
 puts [format "floorplan: west strip %.0f um2 of cells, %.0f%% of its free area" \
   $strip_area [expr {100 * $strip_area / ($free_height * $strip_usable)}]]
 puts [format "floorplan: register file %.0f um2 in %.2f um, pixel input %.0f um2 in %.2f um" \

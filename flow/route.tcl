@@ -114,8 +114,10 @@ for {set round 1} {1} {incr round} {
   }
   check_placement -verbose
 }
-if {$overflow > 0} {
+if {$overflow > $route_overflow_allowed} {
   error "route: global routing overflows before detailed routing"
+} elseif {$overflow > 0} {
+  puts "route: $overflow gcells still over after the last round, within the $route_overflow_allowed that the settings allow"
 }
 estimate_parasitics -global_routing
 report_corner_timing "after global route repair"

@@ -49,6 +49,9 @@ set core_margin_x 7.68
 set core_margin_y 7.56
 # Cells grow by about this share from the scan netlist through the clock tree and the repairs.
 set repair_growth 0.15
+# Heights of the west strip's register file and pixel input bands, where a configuration fixes them, in place of
+# heights shared out by the units' cells
+set band_heights {}
 # The bank pair with its keep-outs spans 1576.00 um on the site grid. The east strip keeps 66.08 um, which
 # holds the Stokes sum, its FIFO and the output registers at under 50%, and the west strip takes the other
 # 703.68 um. That leaves a corridor of 100.48 um beside the reference memories.
@@ -133,6 +136,9 @@ set port_register_depth 30.24
 set port_register_margin 10.0
 set port_register_gap 60.0
 set port_register_fill 0.5
+# Whether a band of port registers keeps to the band depth, where the PE array's first slice column begins, or is
+# deepened where a macro cuts it short
+set port_bands_fitted 0
 
 # Global placement
 # Cells that a configuration keeps inside the west strip, after global placement and again after its improvement
@@ -179,6 +185,8 @@ set hold_margin 0.1
 set spread_rounds 6
 set spread_density 40
 set spread_margin 14.4
+# Gcells that may still overflow when detailed routing starts
+set route_overflow_allowed 0
 set antenna_diode sg13g2_antennanp
 # Diodes are added below the rules' ratios by this margin, in percent
 set antenna_margin 20
@@ -214,7 +222,9 @@ set metal_eco_held_layers {Via4 Metal5 TopVia1 TopMetal1}
 set metal_eco_layers Metal2-Metal4
 
 # Speed grade
-# A speed grade's layout reads its own settings after these, from the file that GRADE_SETTINGS names.
-if {[info exists env(GRADE_SETTINGS)] && $env(GRADE_SETTINGS) ne ""} {
-  source $env(GRADE_SETTINGS)
+# A speed grade's layout reads its own settings after these, from the files that GRADE_SETTINGS names, in order.
+if {[info exists env(GRADE_SETTINGS)]} {
+  foreach settings_file $env(GRADE_SETTINGS) {
+    source $settings_file
+  }
 }

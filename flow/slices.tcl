@@ -256,8 +256,11 @@ foreach edge [lsort [array names port_cells]] {
       }
     }
 
-    # Deepen a band that a macro cut short
+    # Deepen a band that a macro cut short, unless the bands keep to their depth
     set depth [expr {max($port_register_depth, ceil($area / ($port_register_fill * ($high - $low)) / $row_height) * $row_height)}]
+    if {$port_bands_fitted} {
+      set depth $port_register_depth
+    }
     switch $edge {
       left   {set box [list $cx0 $low [expr {$cx0 + $depth}] $high]}
       right  {set box [list [expr {$cx1 - $depth}] $low $cx1 $high]}
