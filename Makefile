@@ -104,13 +104,14 @@ SIGNOFF_CORES ?= 4
 # Extra options of the sign-off command, such as --record or --release
 SIGNOFF_FLAGS ?=
 
-# Release 1.0, the ECO of release 1.1, the 100 MHz grade, the four-lane derivative, the spare-cell base and its metal
-# ECO side by side, each on four cores, and then the released final layouts against their recorded checksums
-# Each one's lines are shown once it ends, and every one runs to its end whatever the others give.
+# Release 1.0, the 100 MHz grade, the four-lane derivative, the spare-cell base and release 1.5's two layouts side by
+# side, each on four cores, and then the released final layouts against their recorded checksums
+# Each one's lines are shown once it ends, and every one runs to its end whatever the others give. The ECOs of
+# releases 1.1 and 1.4.1 are left out, since release 1.5's layouts replace them (README, Releases).
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -j6 -k --output-sync=target signoff-release eco-signoff grade-signoff lanes4-signoff \
-		spares-signoff eco2-signoff || status=1; \
+	$(MAKE) --no-print-directory -j6 -k --output-sync=target signoff-release grade-signoff lanes4-signoff \
+		spares-signoff r15-signoff r15l-signoff || status=1; \
 	$(MAKE) --no-print-directory check-released || status=1; \
 	exit $$status
 
@@ -121,13 +122,12 @@ signoff-release: final gds views
 		$(MAKE) --no-print-directory own-checks || status=1; \
 		exit $$status
 
-# Final DEFs of the released layouts, which a change to a shared flow script must leave byte-equal
+# Final DEFs of the released layouts that make signoff builds, which a change to a shared flow script must leave
+# byte-equal
 RELEASED_DEFS := 1080b502158e9aad333072aea181cd0c77bc01c59c0c1e5a6b68106afc33edcf:$(BUILD)/pda/final/$(DESIGN_TOP).def \
-	238c7af06e062a380a50d6321176245d0d8ddd8e38d652cbf7c99a184f9f6acc:$(BUILD)/pda_eco1/final/$(DESIGN_TOP).def \
 	a95cddd053fe09a1f99a15debd489618e37a53de3ed0b4c404f626d1e7c69a7c:$(BUILD)/pda_100/final/$(DESIGN_TOP).def \
 	88e51bfc2c197e0ba90192fbadd25c22ec9ae1b05acae4f1b2aecc7f5ec75e0e:$(BUILD)/pda_lanes4/final/$(DESIGN_TOP).def \
-	44d9e3968ec6e0e281f8f5a881cdb817850df104d51473bbeb1adaba615b812d:$(BUILD)/pda_spares/final/$(DESIGN_TOP).def \
-	529d0af3f64a249574e6d68ece7cbd2ecc4cce3f9d15e9fe69d7171df49253c9:$(BUILD)/pda_eco2/final/$(DESIGN_TOP).def
+	44d9e3968ec6e0e281f8f5a881cdb817850df104d51473bbeb1adaba615b812d:$(BUILD)/pda_spares/final/$(DESIGN_TOP).def
 
 .PHONY: check-released check-released-fails
 
@@ -250,6 +250,7 @@ include mk/grade.mk
 include mk/lanes4.mk
 include mk/spares.mk
 include mk/eco2.mk
+include mk/r15.mk
 include mk/timed.mk
 
 # The lane count that make passes to synthesis and the checks must be the default in the top's RTL, which the

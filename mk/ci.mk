@@ -8,16 +8,15 @@ CI_DEF := $(LAYOUT)/stitch.def
 # Steps, each a make target of its own
 CI_STEPS := ci-model ci-flow ci-lec ci-early check-floorplan check-floorplan-fails \
 	check-scan check-scan-fails check-slices check-slices-fails check-x check-x-fails check-tm2-fails bench-long \
-	lanes4-guard-fails lanes4-ci-flow lanes4-lec lanes4-early lanes4-floorplan-fails spares-ci-flow spares-lec spares-early
+	lanes4-guard-fails lanes4-floorplan-fails r15-ci-flow r15-lec r15-early r15l-ci-flow r15l-lec r15l-early
 
 .PHONY: ci ci-model ci-lec ci-early ci-signoff
 
 # Run every step, then the sign-off's function checks, and report the count
-# The patched copies of release 1.1 and of the four-lane derivative are made first, because the steps and the
-# background checks both read them.
+# The patched copies are made first, because the steps and the background checks both read them.
 ci:
 	@mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory eco-src lanes4-src eco2-src
+	@$(MAKE) --no-print-directory eco-src lanes4-src r15-src r15l-src
 	@echo "ci: sign-off function checks started in the background, log $(CI_DIR)/signoff.log"
 	@( $(MAKE) --no-print-directory ci-signoff >$(CI_DIR)/signoff.log 2>&1; echo $$? >$(CI_DIR)/signoff.status ) & \
 	passed=0; failed=0; missed=""; \
@@ -41,22 +40,22 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Model tests of release 1.0, of the patched copy of release 1.1 and of the doubly patched copy of release 1.4.1
-ci-model: eco-src eco2-src
+# Model tests of release 1.0, of the patched copy of release 1.1 and of release 1.5's two copies
+ci-model: eco-src r15-src r15l-src
 	python3 -m pytest -q -p no:cacheprovider model
 	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
-	cd $(ECO2_SRC) && python3 -m pytest -q -p no:cacheprovider model
+	cd $(R15_SRC) && python3 -m pytest -q -p no:cacheprovider model
+	cd $(R15L_SRC) && python3 -m pytest -q -p no:cacheprovider model
 
-# Lock, design, testbench and coverage of release 1.0 and of the patched RTL of release 1.1, the same with mutants
-# for the doubly patched RTL of release 1.4.1, and lock, design and testbench of the 100 MHz grade and of the four-lane
-# derivative, by the sign-off command
-# The doubly patched RTL holds release 1.1's with the change in the tracker and the slave, so its mutants cover
-# release 1.1's too, the grade runs release 1.1's RTL at its own clock, and the derivative at four lanes. The five
-# run side by side, the mutants on most of the threads.
-CI_CONFIGURATIONS := pda:lock,design,bench,coverage:2 pda_eco1:lock,design,bench,coverage:2 \
-	pda_eco2:lock,design,bench,coverage,mutants:$(CI_SIGNOFF_THREADS) pda_100:lock,design,bench:1 pda_lanes4:lock,design,bench:1
+# Lock, design, testbench and coverage of release 1.0 and of release 1.5's two copies, with mutants for the two-lane
+# copy, and lock, design and testbench of the 100 MHz grade, by the sign-off command
+# The two-lane copy holds release 1.1's RTL with release 1.4.1's change and the slave's mends, so its mutants cover
+# release 1.1's too, and the grade runs release 1.1's RTL at its own clock. The four run side by side, the mutants
+# on most of the threads.
+CI_CONFIGURATIONS := pda:lock,design,bench,coverage:2 pda_15:lock,design,bench,coverage,mutants:$(CI_SIGNOFF_THREADS) \
+	pda_lanes4_15:lock,design,bench,coverage:2 pda_100:lock,design,bench:1
 
-ci-signoff: eco-src lanes4-src eco2-src
+ci-signoff: eco-src lanes4-src r15-src r15l-src
 	@for entry in $(CI_CONFIGURATIONS); do \
 		name=$${entry%%:*}; rest=$${entry#*:}; checks=$${rest%%:*}; threads=$${rest##*:}; \
 		( env -u SCAN_EN_FREE signoff run signoff/$$name.toml --only $$checks -j $$threads --out $(CI_DIR)/signoff-$$name \
