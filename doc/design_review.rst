@@ -642,3 +642,77 @@ P1 to P3, P8 and P10 bear on release 1.4.1, the others on release 1.4.
        copy holds release 1.1's RTL with the change. ``make signoff`` runs
        every configuration's mutants.
      - CI's measured time in the README
+
+Review of the release 1.5 plan
+------------------------------
+
+The mends of the AXI slave under ``axi_rst_n`` (plan, Clocks and resets and
+Release 1.5) were reviewed with the requirements, the plan, the interface
+specification and the change to the RTL of both copies, by tracing writes
+cut at each edge cycle by cycle. No fault was found in the RTL. The rows are
+faults of the documents and one change of timing that a read can see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 35 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The Resets row of ``axi_rst_n`` said that it clears the command path
+       and that every access without a taken response is dropped, while a
+       START decided at its response edge, with ``axi_rst_n`` falling 2 ns
+       later, still starts an accumulation. "In every case" a register ends
+       old or written ignored ``rst_n`` in the same interval.
+     - minor
+     - The row says that a decided write still takes effect, an access
+       without a taken response gets no response, and the rule for the
+       register holds with ``rst_n`` high.
+     - The testbench's reset runs on both copies, and the timed cuts of
+       CMD after the response edge (runs/022)
+   * - R2
+     - The list of how earlier releases differ left out that they lose a
+       raised command when ``axi_rst_n`` falls in its response cycle, and
+       that they load a configuration register one edge earlier.
+     - minor
+     - Speed grades lists both, and the clear-mask item names release 1.4.1
+       as the release that clears the bits.
+     - The timed cuts on release 1.4's layout, which fail (runs/022)
+   * - R3
+     - A read of NFRAMES whose address is accepted with the write's
+       response reads the old value in release 1.5 and the new one before,
+       since the register now loads one edge later. No rule covered a read
+       that meets a write of the same register.
+     - minor
+     - Requests that meet gains the row: the read shows the old or the
+       written value, and the written one once its address is accepted
+       after the response. The hold of the old value is not forwarded,
+       since that would add function.
+     - The review's trace of the RTL; no run of the testbench reads a
+       register in the same cycles as its write
+   * - R4
+     - The open window was given as one delay, which does not place it:
+       it lies between E + L - t_su - d_max and E + L + t_h - d_min, and if
+       d_min were below L + t_h it would reach past the response edge.
+     - minor
+     - The plan gives both bounds, and the specification the figures of
+       both layouts at both corners (more than 10 ns before the edge cuts,
+       less than 0.3 ns before it is decided), from a timing script.
+     - ``make r15-window`` and ``make r15l-window``; the timed cuts from
+       11 ns before the edge to 22.8 ns after it, held to the two bounds
+       (runs/022)
+   * - R5
+     - The plan said that the decision flops were the only flops outside
+       the AXI reset domain fed by flops it clears, while the held address
+       and data load on the ready flops; it said that every single-bit
+       signal passes a ``sync2``; and it gave the copies' hold time and the
+       gated edge loosely.
+     - minor
+     - The plan argues that a partly loaded address or data is never
+       written, and gives the crossing rule, the copies' hold and edge
+       E + 1 exactly.
+     - The plan's count of edges (next handshake at E + 3 at the earliest);
+       no assertion of it was added to the testbench

@@ -1199,3 +1199,111 @@ where a border result now is withheld. The ECO's sign-off runs the list on
 the RTL and on every netlist, with coverage and the default mutant draw on
 the doubly patched copy, and proves the final netlist against the reference
 (``equiv``) and the RTL (``rtl``).
+
+Release 1.5: AXI reset mends
+----------------------------
+
+Release 1.5 mends two faults of the AXI slave under ``axi_rst_n`` and is
+laid out anew in the two configurations that a chip takes: the two-lane
+line with release 1.4.1's function, as a spare-cell base in release 1.0's
+footprint (``pda_15``), and the four-lane derivative with release 1.3's
+function in release 1.3's footprint (``pda_lanes4_15``). The configuration
+path's isolation is described in Clocks and resets, and the rules at the
+ports in the interface specification (AXI slave in reset). The ECOs of
+releases 1.1 and 1.4.1 are not needed by these layouts and are no longer
+built.
+
+The two faults were these. The configuration registers, reset by
+``rst_core_n`` alone, loaded the held write data at the response edge
+through clock gates whose enables came from the handshake flops, and both
+the data and those flops were cleared by ``rst_axi_n``. A fall of
+``axi_rst_n`` a few nanoseconds before the edge cleared the data before the
+gate's enable fell, so the register loaded 0 or a mix. The four command
+levels were separate flops that ``rst_axi_n`` cleared while the core's four
+synchronizers sampled them, so one command of a write could arrive without
+the other. Separately, the clear mask of releases 1.1 to 1.4 and of the
+derivative was reset by ``rst_axi_n``, so a clear that had reached the core
+could read a cleared mask.
+
+Change in the RTL
+~~~~~~~~~~~~~~~~~
+
+``eco/release_1_5.patch`` applies after release 1.1's and release 1.4.1's
+patches, and ``eco/release_1_5_lanes4.patch`` after release 1.1's alone.
+Both change ``axi_regs``, ``core_ctrl`` and ``pda_top`` in the same way and
+differ only in the width of the clear mask.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Signal
+     - Before
+     - Release 1.5
+   * - ``write_addr``, ``write_data``
+     - Reset by ``rst_axi_n``
+     - No reset
+   * - ``cfg_commit``, ``cmd_valid``
+     - None
+     - Decision flops, reset by ``rst_core_n``, loaded at the response edge
+   * - Configuration registers
+     - Gated edge at the response, enable from the handshake flops
+     - Gated edge one ``axi_clk`` edge later, enable from ``cfg_commit`` and
+       the held address
+   * - Commands to the core
+     - Four one-cycle levels reset by ``rst_axi_n``, four ``sync2``
+     - One strobe (``cmd_valid``) through one ``sync2``, with copies of the
+       held command reset by ``rst_core_n``
+   * - ``clear_mask``
+     - Loaded with the clear (reset by ``rst_axi_n``, in release 1.4.1 by
+       ``rst_core_n``)
+     - A copy of the held data at every edge, reset by ``rst_core_n``
+
+The core still acts at the third ``clk`` edge after the response edge, so
+a command's timing at the ports is that of release 1.4.1. A configuration
+register changes one ``axi_clk`` edge later than before, which only a read
+that meets the write can see (interface, Requests that meet).
+
+Layouts
+~~~~~~~
+
+Each layout takes the settings of the one that it replaces and two new
+settings of the shared flow, which default to the released behaviour so
+that the released final DEFs stay byte-equal:
+
+* The bands of port registers keep to their depth of 30.24 um. A band that
+  a macro cuts short was deepened to 34 um, into the first slice column of
+  the PE array, and the derivative's hold repair put four buffers of the
+  band where the two regions overlap, which sign-off's placement check
+  refused. Both layouts take this.
+* Detailed routing may start with a few gcells still over. In the two-lane
+  layout two to nine gcells stay one track over after the repair, beside
+  the tracker's divider, along the TopMetal1 straps or at the mouth of the
+  corridor east of ``u_ref0``, and the routing stage's thinning rounds did
+  not clear them. The attempts are in runs/022. The layout starts detailed
+  routing with up to three, which the router finished with no violation.
+  The derivative reached zero in its third round.
+
+Verification
+~~~~~~~~~~~~
+
+The patches carry the testbench's changes. Every reset test predicts from
+the time of the fall and of the response edge whether a write was decided,
+and checks the rule: the written value or the old one, all commands or
+none. ``reset_sweep`` cuts a CMD write of APPLY with START at every offset,
+and the derivative's list gains ``clear_cut``. On the RTL before the mend
+``clear_cut`` and ``reset_sweep`` fail on both copies.
+
+A zero-delay simulation cannot show the first fault, since both paths clear
+in the same instant. ``make timed-cut`` therefore annotates the final
+netlist with each corner's delays and lets ``axi_rst_n`` fall at 1,691
+steps of 20 ps, from 11 ns before the response edge of a write to 22.8 ns
+after it, for NFRAMES, a matrix coefficient and CMD with APPLY and START. A
+step fails where the register is neither old nor written, the write breaks
+the two bounds of the specification, or a command acts in part, and the run
+fails on any timing-check violation outside the flops of the AXI reset
+domain (traced from the netlist) and the two decision flops. Notifiers rest,
+so a decision flop that samples a changing input takes a value instead of X,
+as the argument above allows. ``make timed-cut-fails`` runs it on release
+1.4's layout, where it fails at both corners. ``make r15-window`` and
+``make r15l-window`` give the bounds by static timing.
