@@ -366,14 +366,73 @@ clusters over the AXI slave and cluster 18 beside the subpixel unit gave
 them, and the spare report on release 1.4.1's layout counts the rest as
 unused.
 
+Release 1.5: the AXI reset mends
+--------------------------------
+
+Release 1.5 is the release to take for either configuration. It keeps the
+function of release 1.4.1 (two lanes) and of release 1.3 (four lanes), and
+mends the AXI slave under ``axi_rst_n``: a write that the reset cuts near
+its response edge either takes effect whole or has no effect, and a raised
+``ERROR`` clear is never lost (PDA interface, AXI slave in reset). Both are
+new layouts in the footprint of the release that they replace.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Two lanes (``pda_15``)
+     - Four lanes (``pda_lanes4_15``)
+   * - Replaces
+     - release 1.4.1 (and 1.4)
+     - releases 1.3 and 1.3.1
+   * - Views
+     - build/pda_15/final
+     - build/pda_lanes4_15/final
+   * - Views built by
+     - ``make r15-final``
+     - ``make r15l-final``
+   * - Signed off by
+     - ``make r15-signoff``, which ``make signoff`` also runs
+     - ``make r15l-signoff``, which ``make signoff`` also runs
+   * - Sign-off configuration
+     - signoff/pda_15.toml
+     - signoff/pda_lanes4_15.toml
+   * - LEF
+     - release 1.0's footprint, supply pins included
+     - release 1.3's footprint, supply pins included
+   * - Spare cells
+     - 38 clusters, as in release 1.4
+     - none
+
+What changes for the chip:
+
+* Function. A configuration register takes a written value one ``axi_clk``
+  edge after the write's response is raised, where the earlier releases
+  took it at that edge, so only a read that meets the write can see the
+  difference. A write to ``CMD`` or ``ERROR`` whose response has been raised
+  acts even when ``axi_rst_n`` falls before the core has seen it, where the
+  earlier releases lost it if the reset fell in the response's cycle. The
+  command's timing in the core, the ports, clocks, modes and budgets are
+  those of the replaced release.
+* Resets. Software that resets the AXI slave alone while it writes can
+  count on the register holding its old or its written value. If
+  ``axi_rst_n`` falls between 10 ns and 0.3 ns before the edge that would
+  raise the response, the write may take effect without a response.
+* Masks. Both are new layouts, so every mask is new.
+* Identification. ``ID`` has no revision field, so software cannot tell
+  release 1.5 from the release that it replaces.
+
 Views
 -----
 
-``make signoff`` builds the views of every release from a clean checkout,
-each in a folder of its own (Release 1.2: the 100 MHz grade, Release 1.3:
-the four-lane derivative, Release 1.4: the spare-cell base, Release 1.4.1:
-the metal-only ECO). Release 1.0's are in
-build/pda/final, and the views of run 012 are its signed-off ones.
+``make signoff`` builds the views of every release that it signs off from a
+clean checkout, each in a folder of its own (Release 1.2: the 100 MHz grade,
+Release 1.3: the four-lane derivative, Release 1.4: the spare-cell base,
+Release 1.5: the AXI reset mends). Release 1.0's are in build/pda/final, and
+the views of run 012 are its signed-off ones. The views of releases 1.1 and
+1.4.1, the two ECOs, are built by ``make eco-final`` and ``make
+eco2-final`` at commit e82363f.
 
 .. list-table::
    :header-rows: 1
