@@ -219,3 +219,21 @@ Slack is at the slow corner for setup and at the fast corner for hold, with
      - 0
      - 30,832
      - 727,466
+   * - 022-axi-reset-mends, two lanes
+     - Release 1.5, new layout of the spare-cell base, whole sign-off
+     - 0.778
+     - 0
+     - 0.113
+     - 6, then 3 into detailed routing
+     - 0
+     - 30,764
+     - 728,841
+   * - 022-axi-reset-mends, four lanes
+     - Release 1.5, new layout of the derivative, whole sign-off
+     - 1.108
+     - 0
+     - 0.116
+     - 0, 0
+     - 0
+     - 35,776
+     - 780,880

@@ -29,6 +29,21 @@ pda_100,setup_slack_ns,0.258608
 pda_100,synth_cells,31101
 pda_100,timed_endpoints,34156
 pda_100,wire_length_um,2.46036e+06
+pda_15,bench_demod_cycles,32772
+pda_15,bench_tracker_latency,10
+pda_15,cell_area_um2,728841
+pda_15,core_area_um2,3.44039e+06
+pda_15,die_area_um2,3.49861e+06
+pda_15,excepted_endpoints,7656
+pda_15,exceptions,8
+pda_15,hold_slack_ns,0.113082
+pda_15,max_delays_ns,25
+pda_15,period_ns,11.43
+pda_15,power_mw,23.7171
+pda_15,setup_slack_ns,0.777945
+pda_15,synth_cells,30764
+pda_15,timed_endpoints,34284
+pda_15,wire_length_um,2.33727e+06
 pda_eco1,bench_demod_cycles,32772
 pda_eco1,bench_tracker_latency,10
 pda_eco1,cell_area_um2,714482
@@ -74,6 +89,21 @@ pda_lanes4,setup_slack_ns,1.03505
 pda_lanes4,synth_cells,35819
 pda_lanes4,timed_endpoints,34964
 pda_lanes4,wire_length_um,2.82735e+06
+pda_lanes4_15,bench_demod_cycles,16391
+pda_lanes4_15,bench_tracker_latency,10
+pda_lanes4_15,cell_area_um2,780880
+pda_lanes4_15,core_area_um2,3.58027e+06
+pda_lanes4_15,die_area_um2,3.63976e+06
+pda_lanes4_15,excepted_endpoints,7534
+pda_lanes4_15,exceptions,8
+pda_lanes4_15,hold_slack_ns,0.116018
+pda_lanes4_15,max_delays_ns,25
+pda_lanes4_15,period_ns,11.43
+pda_lanes4_15,power_mw,23.2166
+pda_lanes4_15,setup_slack_ns,1.10838
+pda_lanes4_15,synth_cells,35776
+pda_lanes4_15,timed_endpoints,34858
+pda_lanes4_15,wire_length_um,2.74843e+06
 pda_spares,bench_demod_cycles,32772
 pda_spares,bench_tracker_latency,10
 pda_spares,cell_area_um2,727466
