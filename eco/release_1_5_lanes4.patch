@@ -222,7 +222,7 @@ index f214cbf..c2112ed 100644
      .cmd_swap       (cmd_swap),
      .cmd_start      (cmd_start),
 diff --git a/tb/tb_pda.sv b/tb/tb_pda.sv
-index ae0cd33..197f8f1 100644
+index ae0cd33..daff258 100644
 --- a/tb/tb_pda.sv
 +++ b/tb/tb_pda.sv
 @@ -33,6 +33,7 @@ module tb_pda;
@@ -649,3 +649,55 @@ index ae0cd33..197f8f1 100644
    //--------------------------------------------------------------------------
    // config: matrix writes without apply, axi_rst_n in an accumulation, apply
    // deferred in DEMOD, refusals while busy, output backpressure, N = 2
+@@ -3736,7 +3954,7 @@ module tb_pda;
+   //--------------------------------------------------------------------------
+ 
+   task automatic run_frame_errors();
+-    watchdog_cycles = 200_000;
++    watchdog_cycles = 1_400_000;
+     power_on();
+     read_lanes();
+     write_ok(ADDR_IDLE, 32'd256);
+@@ -3809,6 +4027,42 @@ module tb_pda;
+     check_errors("start after stray pixels");
+     check_status("start after stray pixels");
+     check_counters("start after stray pixels");
++
++    note("every ERROR bit set by its own event, then each cleared alone");
++    write_ok(ADDR_IDLE, 32'd256);
++    apply();
++    clk_wait(400);
++    command(CMD_START);
++    settle();
++    frame_send(0, KIND_RANDOM);
++    clk_wait(400);
++    if (expected_error != ERR_GAP) fail("the model saw no GAP after a gap in ACCUM with a frame counted");
++    check_errors("gap after a counted frame", 1'b0);
++    check_counters("gap after a counted frame");
++    frame_send(1, KIND_RANDOM, 300);
++    frame_send(2, KIND_RANDOM, 64);
++    clk_wait(400);
++    frame_send(0, KIND_RANDOM, 5, 1'b0, 7000);
++    command(CMD_SWAP);
++    camera_build(camera_frame_width, camera_frame_height, patch_column, patch_row, 1'b0);
++    camera_play(12 * 28, 0, 80);
++    camera_random(0, 64);
++    settle();
++    if (expected_error != ERROR_FIELD)
++      fail($sformatf("the model expected ERROR %02h, not every bit, before the clears", expected_error));
++    check_errors("every bit set", 1'b0);
++    write_ok(ADDR_ERROR, ERR_GAP);
++    check_errors("after clearing GAP alone", 1'b0);
++    write_ok(ADDR_ERROR, ERR_EARLY_SOF);
++    check_errors("after clearing EARLY_SOF alone", 1'b0);
++    write_ok(ADDR_ERROR, ERR_STRAY);
++    check_errors("after clearing STRAY alone", 1'b0);
++    write_ok(ADDR_ERROR, ERR_REGION_CUT);
++    check_errors("after clearing REGION_CUT alone", 1'b0);
++    write_ok(ADDR_ERROR, ERR_SWAP_REFUSED);
++    check_errors("after clearing SWAP_REFUSED alone", 1'b0);
++    read_expect(ADDR_ERROR, 32'd0, 32'hFFFF_FFFF, "ERROR cleared bit by bit");
++    check_status("after the clears");
+   endtask
+ 
+   //--------------------------------------------------------------------------
