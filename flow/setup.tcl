@@ -32,16 +32,19 @@ proc read_physical_libraries {} {
 }
 
 # Copy a memory view with its output load limit in the library's own unit
-# The views give 6.4e-14 in picofarads for the 64 fF that the datasheet means, which no wire meets.
+# The views give 6.4e-14 in picofarads for the 64 fF that the datasheet means, which no wire meets. Sessions that
+# run side by side share the copy, so each writes its own file and renames it into place.
 proc memory_view {lib} {
   set copy $::build_dir/views/[file tail $lib]
   file mkdir [file dirname $copy]
   set in [open $lib]
   set text [read $in]
   close $in
-  set out [open $copy w]
+  set temporary $copy.[pid]
+  set out [open $temporary w]
   puts -nonewline $out [string map {{max_capacitance  : "6.4e-14"} {max_capacitance  : "0.064"}} $text]
   close $out
+  file rename -force $temporary $copy
   return $copy
 }
 
