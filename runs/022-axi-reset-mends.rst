@@ -173,7 +173,8 @@ them:
        ``group_q`` and the divider's nets), a TopMetal1 VSS strap
    * - The same, the thinning rounds' guides kept, or at 30%
      - the same figures
-     - the guides move no cell: the legalizer reads no density guide
+     - the guides change nothing: the legalizer reads no density guide,
+       and the second round moved no cell
    * - Minimum band at 70%, port bands on whole sites
      - 7, then 2
      - the column under the next strap, x = 410.4 um
@@ -270,11 +271,19 @@ the timed cuts) and nine on four lanes (the same without the spare report,
 
 The two-lane layout's setup margin is 0.36 ns below release 1.4's: its
 worst path runs from the tracker input's registers by the west edge to the
-accumulator of the last PE column. The two
-lanes' survivors are release 1.4.1's (``total_valid_q`` and ``line_q``
-without reset, the pixel input's idle flag). The derivative adds one:
-``u_axi.clear_mask[2]`` stuck at 0, which no run catches, because no run
-clears ``ERROR.GAP`` alone and reads it back.
+accumulator of the last PE column.
+
+The two lanes' survivors are release 1.4.1's (``total_valid_q`` and
+``line_q`` without reset, the pixel input's idle flag). The derivative
+added one: ``u_axi.clear_mask[2]`` stuck at 0, since no run cleared
+``ERROR.GAP`` alone and read it back. ``frame_errors`` now sets every bit of
+``ERROR`` by its own event and clears one bit at a time (commit a79a43f),
+which fails on that mutant ("after clearing GAP alone: ERROR reads 1f,
+expected 1b"). With it the derivative's default draw catches 28 of 30 and
+19 of 20 (``signoff run --only lock,design,bench,coverage,mutants`` on
+commit a79a43f), and the two-lane copy's bench and coverage pass again (928
+lines, 364 branches). The run lasts 1.11 million cycles, since a frame
+counts only once all its pixels have arrived, and the list took 94 s.
 
 What was not checked
 --------------------
@@ -288,3 +297,35 @@ What was not checked
   written, so the row of Requests that meet for that case rests on the
   review's trace.
 * The kit's extra DRC rules were not run on either layout.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+6225330, 98 minutes with all six configurations side by side:
+
+::
+
+  SIGNOFF PASS pda_lanes4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS pda_spares: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS pda_100: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS pda_lanes4_15: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS pda_15: 31 passed; not applicable: rebuilt, levels, faults
+  RELEASED PASS: every released final DEF is byte-equal
+
+The own checks passed on those five final layouts (43 of 43). Release 1.0's
+views were not made: its clock-arrival session read the corrected copy of a
+memory's Liberty view while another view session was rewriting it
+(STA-0164, "a library group is expected"), so make did not run its
+sign-off and the run ended with exit status 2. Commit 27c0712 makes each
+session write its own copy and rename it into place; release 1.0's layout
+and views rebuilt with it, byte-equal. Release 1.0's sign-off then ran alone
+in the same checkout (``make signoff-release SIGNOFF_FLAGS=--release``):
+
+::
+
+  SIGNOFF PASS pda: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  own-checks: 7 passed, 0 failed   (50 minutes)
+
+Both release 1.5 final DEFs were the same as in the record runs and join
+``make check-released``.
