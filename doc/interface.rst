@@ -63,8 +63,8 @@ Release 1.4 is a new layout of the 87.5 MHz grade with release 1.1's
 function. Release 1.4.1 changes its function in one point: a tracker result
 whose minimum lies on the border of the search grid is not sent to the
 mirror, and ``ERROR`` bit 5 (BORDER) records each such result (Latency).
-Every earlier release, the four-lane derivative among them, sends these
-results and has no bit 5 in ``ERROR``.
+Every earlier release and every release of the four-lane derivative send
+these results and have no bit 5 in ``ERROR``.
 
 Release 1.5 is made in two new layouts, the 87.5 MHz grade with release
 1.4.1's function and the four-lane derivative with release 1.3's function.
@@ -520,17 +520,17 @@ received whole. The patch is whole when every region pixel up to position
 726th region pixel of the frame. Otherwise ``mir_valid`` stays low for that
 frame, and ``TRK_RESULT`` shows the result with its SENT bit low.
 
-In release 1.4.1 a result is also not sent when its minimum lies on the
-border of the grid in either axis (BORDER_X or BORDER_Y set), because the
-offset in that axis was not measured and the true minimum may lie beyond two
-pixels. ``mir_valid`` then stays low, ``mir_x`` and ``mir_y`` keep the last
-sent shift, and ``TRK_RESULT`` shows the result with SENT low and its BORDER
-bits set. When such a result would otherwise have been sent (the live
-reference complete and the patch whole), ``ERROR.BORDER`` is set in cycle 10,
-the cycle in which the result reaches ``TRK_RESULT``. A result that is not
-sent for another reason never sets ``ERROR.BORDER``, whatever its BORDER
-bits. A result off the border is sent with the latency above, as in the
-earlier releases.
+In release 1.4.1 and in release 1.5 with two lanes, a result is also not
+sent when its minimum lies on the border of the grid in either axis
+(BORDER_X or BORDER_Y set), because the offset in that axis was not measured
+and the true minimum may lie beyond two pixels. ``mir_valid`` then stays
+low, ``mir_x`` and ``mir_y`` keep the last sent shift, and ``TRK_RESULT``
+shows the result with SENT low and its BORDER bits set. When such a result
+would otherwise have been sent (the live reference complete and the patch
+whole), ``ERROR.BORDER`` is set in cycle 10, the cycle in which the result
+reaches ``TRK_RESULT``. A result that is not sent for another reason never
+sets ``ERROR.BORDER``, whatever its BORDER bits. A result off the border is
+sent with the latency above, as in the earlier releases.
 
 References and swap
 ~~~~~~~~~~~~~~~~~~~
@@ -665,8 +665,8 @@ Register map
      - RW1C
      - 0
      - Sticky: bit 0 EARLY_SOF, bit 1 STRAY, bit 2 GAP, bit 3 REGION_CUT,
-       bit 4 SWAP_REFUSED, bit 5 BORDER (release 1.4.1 only). Writing 1 to
-       a bit clears it.
+       bit 4 SWAP_REFUSED, bit 5 BORDER (releases 1.4.1 and 1.5, two
+       lanes). Writing 1 to a bit clears it.
    * - 0x10
      - ``NFRAMES``
      - RW
@@ -732,10 +732,10 @@ This holds for ``NFRAMES``, ``PATCH`` (bits 15:10 and 31:26 lie outside COL
 and ROW), ``IDLE``, ``MATRIX``, ``CMD`` and ``ERROR``. A write of 0x21 to
 ``NFRAMES``, for example, is accepted and stores 1, while a write of 0x20 is
 refused, because its field is 0. The field of ``ERROR`` is bits 4:0, and
-bits 5:0 in release 1.4.1. A configuration register reads 0 in every
-bit outside its fields, except ``MATRIX``, whose bits 31:18 repeat bit 17. A
-write to ``CMD`` or ``ERROR`` whose field bits are all 0 gets the response of
-any other write to that register and has no effect.
+bits 5:0 in releases 1.4.1 and 1.5 with two lanes. A configuration register
+reads 0 in every bit outside its fields, except ``MATRIX``, whose bits 31:18
+repeat bit 17. A write to ``CMD`` or ``ERROR`` whose field bits are all 0
+gets the response of any other write to that register and has no effect.
 
 Status timing
 ~~~~~~~~~~~~~
@@ -769,7 +769,7 @@ sooner (the earlier value up to n = 5, the new one from n = 8).
      - The cycle in which ``mir_valid`` is high for the result, cycle 10 of
        the tracker latency. A result that is not sent reaches the core's
        ``TRK_RESULT`` in the same cycle.
-   * - ``ERROR.BORDER`` (release 1.4.1)
+   * - ``ERROR.BORDER`` (releases 1.4.1 and 1.5, two lanes)
      - Cycle 10 of the withheld result, the same cycle 0 as its
        ``TRK_RESULT``, so a read shows both or neither within the freedom
        below.
@@ -815,12 +815,12 @@ STATUS.APPLY_BUSY is high from the write until the copy is complete.
 Count the first cycle in which ``s_axi_bvalid`` is high for a write to
 ``CMD`` or ``ERROR`` as cycle n. The write acts in the core at the ``clk``
 edge that ends cycle n + 2. APPLY copies ``NFRAMES``, ``IDLE`` and ``PATCH``
-at that edge. A SWAP meets the end of a region in cycle n + 2 as a swap and
-a region's end in the same cycle (Requests that meet). START is a boundary
-before the pixel transferred in cycle n + 2, so a stray pixel of cycle n + 1
-comes before it and one of cycle n + 2 after it. A clear removes the bits
-that the core set before that edge, so the STRAY of a pixel transferred in
-cycle n - 1 is cleared and that of cycle n stays set.
+at that edge. A SWAP is pending for the end of a region whose last pixel,
+or the ``trk_sof`` that ends it, comes in cycle n + 1 or later. START is a
+boundary before the pixel transferred in cycle n + 2, so a stray pixel of
+cycle n + 1 comes before it and one of cycle n + 2 after it. A clear
+removes the bits that the core set before that edge, so the STRAY of a pixel
+transferred in cycle n - 1 is cleared and that of cycle n stays set.
 
 Writes to ``MATRIX`` without an apply leave the next map unchanged. After
 ``rst_n`` the core's copies are N = 1, IDLE = 32,768, the patch at (2, 2)
