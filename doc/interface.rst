@@ -756,8 +756,8 @@ shows one of the two. This freedom is on purpose. A change in a cycle that
 starts with an ``axi_clk`` edge is sampled at that edge in a zero-delay
 simulation, and one edge later in the hardware, where the crossing is timed
 from one edge to the next and repaired for hold against the lag of
-``axi_clk``. The one-bit fields of ``STATUS`` are shown one ``axi_clk`` cycle
-sooner (the earlier value up to n = 5, the new one from n = 8).
+``axi_clk``. The one-bit fields of ``STATUS`` are shown two ``axi_clk`` cycles
+sooner (the earlier value up to n = 3, the new one from n = 6).
 
 .. list-table::
    :header-rows: 1
