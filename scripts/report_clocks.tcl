@@ -71,9 +71,26 @@ if {$routed} {
   } else {
     puts "clocks: reading the extracted wires from $spef"
   }
+
+  # Scale the capacitance for the slow and fast corners, as the layout's timing does
+  # A leaf buffer's input fed by a long wire reads up to 11 ps more slew at the slow corner than with nominal wires.
+  set in [open $spef]
+  set nominal [read $in]
+  close $in
   foreach corner $slew_corners {
-    read_spef -corner $corner $spef
+    set scale [expr {[dict exists $rc_spread $corner] ? [dict get $rc_spread $corner] : 1}]
+    set corner_spef [file rootname $spef].$mode.$corner.spef
+    if {[regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" scaled] != 1} {
+      puts "CLOCKS FAIL: no capacitance unit of 1 PF in $spef to scale"
+      exit 1
+    }
+    set out [open $corner_spef w]
+    puts -nonewline $out $scaled
+    close $out
+    puts "clocks: $corner corner wires with [format %.2f $scale] times the nominal capacitance"
+    read_spef -corner $corner $corner_spef
   }
+  unset nominal
 } else {
   puts "clocks: no routed clock wires, estimating wires from the placement"
   estimate_parasitics -placement
