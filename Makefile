@@ -10,6 +10,8 @@ GRADE_SETTINGS ?=
 # A released layout whose pins the grade takes over
 PIN_REFERENCE ?=
 export PIN_REFERENCE
+# OpenROAD extracts the routed clock trees where the layout repairs their slew
+export OPENROAD
 LAYOUT_FLOW := flow/setup.tcl flow/spares.tcl $(PNR_HOOKS) $(GRADE_SETTINGS)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -57,7 +59,7 @@ $(eval $(call layout_stage,global,$(LAYOUT)/slices.odb,Global))
 $(eval $(call layout_stage,stitch,$(LAYOUT)/global.odb,Scan))
 $(eval $(call layout_stage,detail,$(LAYOUT)/stitch.odb,Detailed))
 $(eval $(call layout_stage,cts,$(LAYOUT)/detail.odb,Clock))
-$(eval $(call layout_stage,route,$(LAYOUT)/cts.odb,Clock Routing))
+$(eval $(call layout_stage,route,$(LAYOUT)/cts.odb flow/clock_slew.tcl flow/open_extract.tcl,Clock Routing))
 endif
 # In a metal-only ECO's folder the ECO makes final.odb from another layout's final DEF.
 ifndef METAL_ECO_FOLDER
@@ -129,7 +131,7 @@ RELEASED_DEFS := 1080b502158e9aad333072aea181cd0c77bc01c59c0c1e5a6b68106afc33edc
 	88e51bfc2c197e0ba90192fbadd25c22ec9ae1b05acae4f1b2aecc7f5ec75e0e:$(BUILD)/pda_lanes4/final/$(DESIGN_TOP).def \
 	44d9e3968ec6e0e281f8f5a881cdb817850df104d51473bbeb1adaba615b812d:$(BUILD)/pda_spares/final/$(DESIGN_TOP).def \
 	455f2ceba8755959499325a2f24ec19d8d9d90ab49169b287cb13274e0b3cd4a:$(BUILD)/pda_15/final/$(DESIGN_TOP).def \
-	05d816f6221ac6374f1d77032511e03fe216958d131cafc1a4e75bf7167a6753:$(BUILD)/pda_lanes4_15/final/$(DESIGN_TOP).def
+	e7eb9419827f209a4be4e443bce2ccda908adc9341fb76f7e816ba520b2c5dcf:$(BUILD)/pda_lanes4_15/final/$(DESIGN_TOP).def
 
 .PHONY: check-released check-released-fails
 

@@ -134,7 +134,12 @@ read_corner_parasitics $build_dir/route
 report_corner_timing "after detailed route"
 
 # Restore the hold margin that the routed wires have eaten into, and route the new buffers
+# Where the settings ask for it, clock tree pins over the slow corner's slew target are mended first, on the routed
+# wires, since the tree builder's wire estimate lies below the slow corner's extracted capacitance.
 global_route -start_incremental
+if {$clock_slew_repair} {
+  source [file join $flow_dir clock_slew.tcl]
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 return_to_west_strip
@@ -148,3 +153,16 @@ puts "route: $antennas antenna violations after detailed routing"
 save_stage route
 read_corner_parasitics $build_dir/route
 report_corner_timing "after hold repair on the routed wires"
+
+# Count the clock tree pins still over the slew target on the final wires
+if {$clock_slew_repair} {
+  read_open_parasitics $build_dir/clock_slew_routed
+  set over [clock_pins_over $clock_slew_target]
+  puts [format "clock slew: %d tree pins over %.3f ns at the slow corner after the repair" \
+    [llength [concat {*}[dict values $over]]] $clock_slew_target]
+  dict for {net_name pins} $over {
+    foreach item $pins {
+      puts [format "clock slew: %.3f ns at %s on %s" [lindex $item 1] [lindex $item 0] $net_name]
+    }
+  }
+}

@@ -180,6 +180,12 @@ set setup_margin 0.0
 # The memories' inputs need hold time that the fast corner barely shows, so hold is repaired with margin everywhere.
 set hold_margin 0.1
 
+# Clock tree pins over this slew at the slow corner are mended on the routed wires, 5 ps under the constraints'
+# clock-path limit, where a layout's settings turn the repair on. The tree's buffers grow in this order.
+set clock_slew_repair 0
+set clock_slew_target 0.145
+set clock_slew_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # Routing
 # Rounds that thin the cells around gcells that still overflow, to this density in percent, within this margin
 set spread_rounds 6
