@@ -480,7 +480,7 @@ against the budgets.
      - The clock check runs in every configuration's own checks. Held to
        150 ps at every tree pin, it would fail releases 1.0 to 1.2 on their
        ``axi_clk`` balancing chain, whose last ``sg13g2_buf_2`` drives five
-       ``sg13g2_buf_8`` with 0.30 ns of slew at the slow corner.
+       ``sg13g2_buf_8`` with 0.32 ns of slew at the slow corner.
      - serious
      - The check reads the limit from the mode's constraints
        (``set_max_transition -clock_path``) and holds every tree pin to it

@@ -177,8 +177,9 @@ place for it, and its pin positions come from its own LEF.
        ``axi_clk``
 
 The derivative's views have the same file names as the others (Views). Its
-constraints add a clock-path transition limit of 150 ps, which its trees meet
-at every pin. The tables under Pins and Supply give release 1.0's footprint;
+constraints add a clock-path transition limit of 150 ps. Release 1.5's
+four-lane trees meet it at every pin, and release 1.3's miss it at eight
+tree pins by up to 3 ps at the slow corner. The tables under Pins and Supply give release 1.0's footprint;
 for the derivative read the positions from its LEF. The supply straps keep
 release 1.0's pitch and layers on the wider core. Generate its test patterns
 from its own netlist.

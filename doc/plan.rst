@@ -791,10 +791,13 @@ channel on the final layout, and there are none. Placement regions were
 tried first and made routing worse, since repair buffers cannot join a
 region and were placed outside it.
 
-The clock-path transition limit of 150 ps holds at every pin of both trees,
+The clock-path transition limit of 150 ps binds every pin of both trees,
 and the layout tool does not read it, so the trees are built to it. The
-``axi_clk`` balancing chain at the port is made of ``sg13g2_buf_8``, the
-buffer that drives the tree below it, and where the tree builder leaves more
+routed layout still misses it at eight pins by up to 3 ps at the slow
+corner, which the layout's own extraction did not show (Release 1.5,
+Layouts).
+The ``axi_clk`` balancing chain at the port is made of ``sg13g2_buf_8``,
+the buffer that drives the tree below it, and where the tree builder leaves more
 than eight loads on the port they are first split between two buffers. The
 chain is built on the placement's estimate, and the routed trees put
 ``axi_clk`` about 0.2 ns later against ``clk`` than that estimate, so the
@@ -997,7 +1000,8 @@ Placement in release 1.0's outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The base takes over the derivative's lessons. The clock trees are built to
-the 150 ps clock-path limit, and the ``axi_clk`` balancing chain is made of
+the 150 ps clock-path limit, which one leaf buffer's input misses by 5 ps
+at the slow corner, and the ``axi_clk`` balancing chain is made of
 ``sg13g2_buf_8``, the buffer that drives the tree below it. The tracker is
 held in the west strip. A keep-out holds the first 48 um of the channel
 clear, every tracker cell that global placement leaves in the channel goes
@@ -1267,7 +1271,7 @@ that meets the write can see (interface, Requests that meet).
 Layouts
 ~~~~~~~
 
-Each layout takes the settings of the one that it replaces and two new
+Each layout takes the settings of the one that it replaces and new
 settings of the shared flow, which default to the released behaviour so
 that the released final DEFs stay byte-equal:
 
@@ -1283,6 +1287,20 @@ that the released final DEFs stay byte-equal:
   not clear them. The attempts are in runs/022. The layout starts detailed
   routing with up to three, which the router finished with no violation.
   The derivative reached zero in its third round.
+* The derivative's clock tree is mended on its first routed wires. The tree
+  builder and the layout tool's extraction both read long clock wires
+  lighter than the sign-off command's extraction does, and two buffers of
+  ``clk``'s tree, 250 um from an ``sg13g2_buf_16`` leaf driver, read
+  0.154 ns and 0.151 ns at the slow corner, over the 150 ps clock-path
+  limit. The routing stage therefore extracts the routed layout in
+  OpenROAD, with the slow corner's capacitance 1.12 times the nominal, and
+  on every tree net with an input over 0.145 ns grows the driver one size,
+  or adds an ``sg13g2_buf_16`` halfway to the far loads where the driver is
+  already the largest. Hold repair and the incremental route follow. The
+  5 ps margin leaves the root alone, where a 10 ps margin buffered a
+  quarter of the tree and raised ``clk``'s skew at the slow corner from
+  0.233 ns to 0.382 ns; with 5 ps it is 0.277 ns. The two-lane layout's
+  trees are within 0.138 ns and need no repair.
 
 Verification
 ~~~~~~~~~~~~

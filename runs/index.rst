@@ -237,3 +237,13 @@ Slack is at the slow corner for setup and at the fast corner for hold, with
      - 0
      - 35,776
      - 780,880
+   * - 023-clock-slew-repair, four lanes
+     - Release 1.5's four-lane layout with its clock tree repaired, whole
+       sign-off
+     - 1.108
+     - 0
+     - 0.115
+     - 0, 0
+     - 0
+     - 35,776
+     - 781,188

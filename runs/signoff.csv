@@ -91,19 +91,19 @@ pda_lanes4,timed_endpoints,34964
 pda_lanes4,wire_length_um,2.82735e+06
 pda_lanes4_15,bench_demod_cycles,16391
 pda_lanes4_15,bench_tracker_latency,10
-pda_lanes4_15,cell_area_um2,780880
+pda_lanes4_15,cell_area_um2,781188
 pda_lanes4_15,core_area_um2,3.58027e+06
 pda_lanes4_15,die_area_um2,3.63976e+06
 pda_lanes4_15,excepted_endpoints,7534
 pda_lanes4_15,exceptions,8
-pda_lanes4_15,hold_slack_ns,0.116018
+pda_lanes4_15,hold_slack_ns,0.114884
 pda_lanes4_15,max_delays_ns,25
 pda_lanes4_15,period_ns,11.43
-pda_lanes4_15,power_mw,23.2166
-pda_lanes4_15,setup_slack_ns,1.10838
+pda_lanes4_15,power_mw,23.2352
+pda_lanes4_15,setup_slack_ns,1.10825
 pda_lanes4_15,synth_cells,35776
 pda_lanes4_15,timed_endpoints,34858
-pda_lanes4_15,wire_length_um,2.74843e+06
+pda_lanes4_15,wire_length_um,2.74898e+06
 pda_spares,bench_demod_cycles,32772
 pda_spares,bench_tracker_latency,10
 pda_spares,cell_area_um2,727466
