@@ -11,3 +11,8 @@ set port_bands_fitted 1
 # the thinning rounds and guides along the straps each moved them without clearing them (the run record gives the
 # figures), so detailed routing starts with up to three.
 set route_overflow_allowed 3
+
+# Clock tree
+# Every tree pin stays within 138 ps at the slow corner without the repair, which the spare-cell base's settings
+# turn on.
+set clock_slew_repair 0

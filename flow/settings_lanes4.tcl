@@ -38,3 +38,6 @@ set clock_balance_step 0.05
 # The routed trees put axi_clk about 0.2 ns later against clk than the placement estimate that the chain is built
 # on, so the chain stops with axi_clk's estimate 0.1 ns early, and the routed trees end within 0.05 ns.
 set clock_balance_lag 0.1
+# The tree builder's wire estimate lies below the slow corner's extracted wires, so the routed trees are mended to
+# the clock-path slew limit.
+set clock_slew_repair 1

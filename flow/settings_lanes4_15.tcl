@@ -10,8 +10,3 @@ set band_heights {223.02 257.04}
 # A band of port registers that a macro cut short was deepened past the band depth into the PE array's first slice
 # column, and the legalizer put hold buffers where the two regions overlap.
 set port_bands_fitted 1
-
-# Clock tree
-# The tree builder left two buffers of the core tree at the end of a 250 um wire from a leaf-level driver, at 154
-# and 151 ps of slew on the slow corner's extracted wires, over the constraints' clock-path limit.
-set clock_slew_repair 1

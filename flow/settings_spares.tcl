@@ -69,3 +69,6 @@ set global_density 0.76
 set clock_balance_buffer sg13g2_buf_8
 set clock_balance_step 0.05
 set clock_balance_lag 0.1
+# The tree builder's wire estimate lies below the slow corner's extracted wires, so the routed trees are mended to
+# the clock-path slew limit.
+set clock_slew_repair 1
