@@ -128,7 +128,7 @@ signoff-release: final gds views
 # byte-equal
 RELEASED_DEFS := 1080b502158e9aad333072aea181cd0c77bc01c59c0c1e5a6b68106afc33edcf:$(BUILD)/pda/final/$(DESIGN_TOP).def \
 	a95cddd053fe09a1f99a15debd489618e37a53de3ed0b4c404f626d1e7c69a7c:$(BUILD)/pda_100/final/$(DESIGN_TOP).def \
-	95e3ec7103885d3d4f63a51c2fdfd19e09d3d4d3bfd3623c35c876ce9a70b98a:$(BUILD)/pda_lanes4/final/$(DESIGN_TOP).def \
+	51445322d7953ae7106f6d3c65656006f32923a39bdbd21406077f741cfc8afd:$(BUILD)/pda_lanes4/final/$(DESIGN_TOP).def \
 	9c2cf3c1dd99845a1c24b31f6d40ea0aa845961ca38210180cb4fc36e4ca7efa:$(BUILD)/pda_spares/final/$(DESIGN_TOP).def \
 	455f2ceba8755959499325a2f24ec19d8d9d90ab49169b287cb13274e0b3cd4a:$(BUILD)/pda_15/final/$(DESIGN_TOP).def \
 	e7eb9419827f209a4be4e443bce2ccda908adc9341fb76f7e816ba520b2c5dcf:$(BUILD)/pda_lanes4_15/final/$(DESIGN_TOP).def

@@ -184,7 +184,7 @@ set hold_margin 0.1
 # clock-path limit, where a layout's settings turn the repair on. The tree's buffers grow in this order.
 set clock_slew_repair 0
 set clock_slew_target 0.145
-set clock_slew_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_slew_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Routing
 # Rounds that thin the cells around gcells that still overflow, to this density in percent, within this margin
