@@ -177,12 +177,11 @@ place for it, and its pin positions come from its own LEF.
        ``axi_clk``
 
 The derivative's views have the same file names as the others (Views). Its
-constraints add a clock-path transition limit of 150 ps. Release 1.5's
-four-lane trees meet it at every pin, and release 1.3's miss it at eight
-tree pins by up to 3 ps at the slow corner. The tables under Pins and Supply give release 1.0's footprint;
-for the derivative read the positions from its LEF. The supply straps keep
-release 1.0's pitch and layers on the wider core. Generate its test patterns
-from its own netlist.
+constraints add a clock-path transition limit of 150 ps, which the trees of
+both four-lane releases meet at every pin. The tables under Pins and Supply
+give release 1.0's footprint; for the derivative read the positions from its
+LEF. The supply straps keep release 1.0's pitch and layers on the wider core.
+Generate its test patterns from its own netlist.
 
 Release 1.3.1: the derivative's tests
 -------------------------------------
@@ -284,7 +283,7 @@ The spare gates have their inputs tied low and their outputs open, and are
 fixed and dont_touch. The spare flops are clocked and reset with their
 domain's registers, have their data input tied low and sit inside the scan
 chains, never at either end, so a change that uses one keeps full scan. The
-spares come to 8,508 um2 of the 727,466 um2 of cells. Your test patterns
+spares come to 8,508 um2 of the 725,805 um2 of cells. Your test patterns
 come from the base's own netlist, and the spare flops shift like any other
 flop of their chain.
 
@@ -296,6 +295,12 @@ alone. A tracker result whose minimum lies on the border of the search grid
 is no longer sent to the mirror, and ``ERROR`` bit 5 (BORDER) records it
 (PDA interface, Latency and Register map). Take it where the mirror
 controller must not be driven by a shift that was not measured.
+
+Its metal layers fit release 1.4's base as first released. The base that
+``make spares-final`` builds has its clock tree mended to the 150 ps
+clock-path limit, with other tree and hold buffers and routes, so release
+1.4.1 cannot be laid over it. Release 1.4.1 keeps the first base's clock
+tree, with one tree pin expected at about 0.155 ns at the slow corner.
 
 .. list-table::
    :header-rows: 1

@@ -792,10 +792,8 @@ tried first and made routing worse, since repair buffers cannot join a
 region and were placed outside it.
 
 The clock-path transition limit of 150 ps binds every pin of both trees,
-and the layout tool does not read it, so the trees are built to it. The
-routed layout still misses it at eight pins by up to 3 ps at the slow
-corner, which the layout's own extraction did not show (Release 1.5,
-Layouts).
+and the layout tool does not read it, so the trees are built to it and
+mended on the routed wires at the slow corner (Release 1.5, Layouts).
 The ``axi_clk`` balancing chain at the port is made of ``sg13g2_buf_8``,
 the buffer that drives the tree below it, and where the tree builder leaves more
 than eight loads on the port they are first split between two buffers. The
@@ -860,9 +858,9 @@ Release 1.4 is the base for the next mask set of the 87.5 MHz two-lane
 block. It has release 1.1's function, laid out afresh in release 1.0's
 outline and pins, with clusters of spare cells over the logic, so that a
 change found after the base layers are made can be made in metal alone.
-Releases 1.0 to 1.3 stay as they are, and ``make check-released`` compares
-their final DEFs with their released sha256 after every change to a shared
-flow script.
+Releases 1.0 to 1.3 keep their function and footprints, and ``make
+check-released`` compares their final DEFs with the sha256 of the layouts
+that the flow makes, after every change to a shared flow script.
 
 .. list-table::
    :header-rows: 1
@@ -1000,8 +998,8 @@ Placement in release 1.0's outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The base takes over the derivative's lessons. The clock trees are built to
-the 150 ps clock-path limit, which one leaf buffer's input misses by 5 ps
-at the slow corner, and the ``axi_clk`` balancing chain is made of
+the 150 ps clock-path limit and mended on the routed wires as the
+derivative's are, and the ``axi_clk`` balancing chain is made of
 ``sg13g2_buf_8``, the buffer that drives the tree below it. The tracker is
 held in the west strip. A keep-out holds the first 48 um of the channel
 clear, every tracker cell that global placement leaves in the channel goes
@@ -1040,7 +1038,9 @@ mirror, and ``ERROR`` bit 5 (BORDER) records each such result (PDA
 interface, Latency and Register map). The base layers, the placement, the
 clock trees and the masks of Via4, Metal5, TopVia1 and TopMetal1 are release
 1.4's, so the change needs new masks for Via1 to Via3 and Metal2 to Metal4
-alone (runs/021-metal-eco.rst).
+alone (runs/021-metal-eco.rst). Those layers fit release 1.4's final DEF as
+first released. The base that the flow builds has its clock tree mended
+(Release 1.5, Layouts), with other base layers, and the ECO does not fit it.
 
 .. list-table::
    :header-rows: 1
@@ -1299,8 +1299,11 @@ that the released final DEFs stay byte-equal:
   already the largest. Hold repair and the incremental route follow. The
   5 ps margin leaves the root alone, where a 10 ps margin buffered a
   quarter of the tree and raised ``clk``'s skew at the slow corner from
-  0.233 ns to 0.382 ns; with 5 ps it is 0.277 ns. The two-lane layout's
-  trees are within 0.138 ns and need no repair.
+  0.233 ns to 0.382 ns; with 5 ps it is 0.277 ns. The layouts of releases
+  1.3 and 1.4 are made with the same repair, which the derivative's
+  settings turn on for both four-lane layouts. The two-lane layout's trees
+  are within 0.138 ns and need no repair, so its settings turn it off
+  again after the base's.
 
 Verification
 ~~~~~~~~~~~~

@@ -247,3 +247,23 @@ Slack is at the slow corner for setup and at the fast corner for hold, with
      - 0
      - 35,776
      - 781,188
+   * - 024-released-clock-slew, release 1.3
+     - Release 1.3's four-lane layout with its clock tree repaired, whole
+       sign-off
+     - 0.973
+     - 0
+     - 0.135
+     - 0, 0
+     - 0
+     - 35,819
+     - 784,269
+   * - 024-released-clock-slew, release 1.4
+     - Release 1.4's spare-cell base with its clock tree repaired, whole
+       sign-off
+     - 1.139
+     - 0
+     - 0.111
+     - 7, 0
+     - 0
+     - 30,927
+     - 725,805

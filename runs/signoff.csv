@@ -76,19 +76,19 @@ pda_eco2,timed_endpoints,34362
 pda_eco2,wire_length_um,2.45656e+06
 pda_lanes4,bench_demod_cycles,16391
 pda_lanes4,bench_tracker_latency,10
-pda_lanes4,cell_area_um2,783745
+pda_lanes4,cell_area_um2,784269
 pda_lanes4,core_area_um2,3.58027e+06
 pda_lanes4,die_area_um2,3.63976e+06
 pda_lanes4,excepted_endpoints,7612
 pda_lanes4,exceptions,8
-pda_lanes4,hold_slack_ns,0.134297
+pda_lanes4,hold_slack_ns,0.134618
 pda_lanes4,max_delays_ns,25
 pda_lanes4,period_ns,11.43
-pda_lanes4,power_mw,23.2733
-pda_lanes4,setup_slack_ns,1.03505
+pda_lanes4,power_mw,23.2761
+pda_lanes4,setup_slack_ns,0.973222
 pda_lanes4,synth_cells,35819
 pda_lanes4,timed_endpoints,34964
-pda_lanes4,wire_length_um,2.82735e+06
+pda_lanes4,wire_length_um,2.82751e+06
 pda_lanes4_15,bench_demod_cycles,16391
 pda_lanes4_15,bench_tracker_latency,10
 pda_lanes4_15,cell_area_um2,781188
@@ -106,16 +106,16 @@ pda_lanes4_15,timed_endpoints,34858
 pda_lanes4_15,wire_length_um,2.74898e+06
 pda_spares,bench_demod_cycles,32772
 pda_spares,bench_tracker_latency,10
-pda_spares,cell_area_um2,727466
+pda_spares,cell_area_um2,725805
 pda_spares,core_area_um2,3.44039e+06
 pda_spares,die_area_um2,3.49861e+06
 pda_spares,excepted_endpoints,7720
 pda_spares,exceptions,8
-pda_spares,hold_slack_ns,0.119392
+pda_spares,hold_slack_ns,0.111069
 pda_spares,max_delays_ns,25
 pda_spares,period_ns,11.43
-pda_spares,power_mw,24.076
-pda_spares,setup_slack_ns,1.13936
+pda_spares,power_mw,24.0843
+pda_spares,setup_slack_ns,1.13901
 pda_spares,synth_cells,30927
 pda_spares,timed_endpoints,34348
-pda_spares,wire_length_um,2.45191e+06
+pda_spares,wire_length_um,2.44635e+06
