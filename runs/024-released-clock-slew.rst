@@ -188,6 +188,25 @@ check-released`` holds the two new checksums and finds the other four final
 DEFs byte-equal, release 1.5's four-lane layout among them, whose pins come
 from release 1.3's final DEF.
 
+Whole sign-off
+--------------
+
+``make signoff SIGNOFF_CORES=2`` in a clean checkout of commit 674ab38
+beside the locked limits rebuilt all six layouts and ended with exit status
+0 after 108 minutes::
+
+   SIGNOFF PASS pda: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pda_lanes4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pda_100: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pda_spares: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pda_lanes4_15: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pda_15: 31 passed; not applicable: rebuilt, levels, faults
+   RELEASED PASS: every released final DEF is byte-equal
+
+The record item compared each run's figures with runs/signoff.csv and
+passed. The project's own checks passed on every final layout (7, 7, 8, 9,
+9 and 10).
+
 Not checked
 -----------
 
