@@ -1301,7 +1301,8 @@ that the released final DEFs stay byte-equal:
   quarter of the tree and raised ``clk``'s skew at the slow corner from
   0.233 ns to 0.382 ns; with 5 ps it is 0.277 ns. The layouts of releases
   1.3 and 1.4 are made with the same repair, which the derivative's
-  settings turn on for both four-lane layouts. The two-lane layout's trees
+  settings turn on for both four-lane layouts and the base's for release
+  1.4. The two-lane layout has the base's constraints, and its trees
   are within 0.138 ns and need no repair, so its settings turn it off
   again after the base's.
 
